@@ -1,0 +1,760 @@
+====================
+Talsi-RCU block plan
+====================
+
+Talsi-RCU converts binary128 to decimal128 and back for the floating-point unit
+(FPU) of one processor core. Each of the chip's eight cores has one, placed
+beside its FPU. The FPU sends an operand with a direction, a rounding direction
+and a tag, and takes back the result with four exception flags and a
+table-error bit. One conversion runs at a time on a single iterative
+multiplier, and five 256x128 SRAMs hold a table of powers of ten that the
+service processor loads through a 32-bit register port at power-on.
+
+The block is hardened flat as ``talsi_rcu`` in ASAP7 at 850 MHz. It has about
+48,000 standard cells (an estimate, set at the first synthesis) and five
+``fakeram_256x128`` macros. This plan follows the Talsi-RCU block
+implementation specification. The ports, the register map, the resets and the
+rules for colliding requests are given in the Talsi-RCU interface document.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, with hold also checked at FF
+   * - Service clock ``svc_clk``
+     - 200 MHz (5.0 ns), asynchronous to ``clk``
+   * - Uncertainty
+     - 30 ps setup on ``clk``, 150 ps setup on ``svc_clk``, 8 ps hold on both
+   * - Request and result ports
+     - 470 ps input delay, 530 ps output delay
+   * - Register port
+     - 2.5 ns input delay and 2.5 ns output delay
+   * - Modes
+     - ``func``, and ``shift`` (full-scan shift at 100 MHz through eight
+       balanced chains)
+   * - Latency at ``SLICE_BITS`` = 24
+     - at most 40 cycles, or 80 cycles with a recheck
+   * - Threshold voltage
+     - SLVT on at most 32% of instances, LVT unrestricted
+   * - Static IR drop
+     - within 3% per rail, with each SRAM drawing 2.5 mW
+   * - Routing
+     - signals on M1 to M7, power on M8 and M9, no global-routing overflow
+       over the multiplier array
+
+Function
+========
+
+Formats
+-------
+
+The binary side is IEEE 754 binary128. The decimal side is decimal128 in
+densely packed decimal (DPD). Its layout follows the decimal64 layout of "Fast
+Algorithm of A 64-bit Decimal Logarithmic Converter", section III.A, scaled to
+128 bits. The parameters there (w = 8, five declets, bias 398, 16 digits)
+become w = 12, 11 declets, bias 6176 and 34 digits.
+
+.. list-table:: Decimal128 fields
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Bits
+     - Field
+     - Contents
+   * - 127
+     - sign
+     - 1 for negative
+   * - 126:122
+     - combination field, first five bits
+     - the two leading bits of the biased exponent and the leading digit, or
+       ``11110`` for infinity and ``11111`` for NaN
+   * - 121:110
+     - combination field, remaining w = 12 bits
+     - the low 12 bits of the 14-bit biased exponent (in a NaN, bit 121 marks
+       a signaling NaN)
+   * - 109:0
+     - trailing significand
+     - 11 declets, with declet 0 at bits 9:0 holding the lowest three digits
+
+The exponent q of a finite decimal value runs from -6176 to 6111 (biased 0 to
+12287), and the coefficient C has up to 34 digits. Non-canonical declets decode
+as IEEE 754-2008 section 3.5.2 gives, and the trailing bits of an infinity or a
+NaN are ignored. Every result is canonical.
+
+Rounding directions
+-------------------
+
+Each request carries a rounding direction on ``req_rnd``, and every finite
+result is correctly rounded in it.
+
+.. list-table:: Rounding codes
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Code
+     - Direction
+     - Package constant
+   * - 0
+     - ties to even
+     - ``RND_NEAREST_EVEN``
+   * - 1
+     - toward zero
+     - ``RND_TOWARD_ZERO``
+   * - 2
+     - toward +infinity
+     - ``RND_UP``
+   * - 3
+     - toward -infinity
+     - ``RND_DOWN``
+   * - 4
+     - ties away from zero
+     - ``RND_NEAREST_AWAY``
+   * - 5 to 7
+     - reserved
+     - (default quiet NaN with invalid, as the interface document gives)
+
+Flags
+-----
+
+.. list-table:: Exception flags on ``rsp_flags``
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Bit
+     - Flag
+     - Raised when
+   * - 3
+     - invalid
+     - the operand is a signaling NaN, or the rounding code is reserved
+   * - 2
+     - overflow
+     - decimal to binary only, when the result, rounded with an unbounded
+       exponent, exceeds the largest finite binary128 number (together with
+       inexact)
+   * - 1
+     - underflow
+     - decimal to binary only, when the result is tiny and inexact
+   * - 0
+     - inexact
+     - the result differs from the operand's value
+
+Tininess is detected after rounding. A decimal-to-binary result is tiny when
+it is nonzero and, rounded to 113 bits with an unbounded exponent, lies below
+2^-16382 in magnitude. An exact subnormal result raises no flag. An overflow
+gives infinity or the largest finite number, as the sign and the rounding
+direction select.
+
+Binary to decimal can neither overflow nor underflow, because every binary128
+value (from about 6.5E-4966 to 1.19E+4932) lies well inside the normal range
+of decimal128. It raises only invalid and inexact.
+
+Specials and default NaNs
+-------------------------
+
+Zeros, infinities and NaNs bypass the table.
+
+.. list-table:: Special operands
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Operand
+     - Result
+     - Flags
+   * - +0 or -0
+     - zero of the same sign, with exponent 0 (decimal biased exponent 6176,
+       so +0 is ``0x2208_0000_0000_0000_0000_0000_0000_0000``). A decimal zero
+       of any exponent gives a binary zero of its sign.
+     - none
+   * - infinity
+     - infinity of the same sign (binary ``0x7FFF_0000_...``, decimal
+       ``0x7800_0000_...`` for +infinity)
+     - none
+   * - quiet NaN
+     - default quiet NaN of the destination format
+     - none
+   * - signaling NaN
+     - default quiet NaN of the destination format
+     - invalid
+
+The default quiet NaN has sign 0 and payload 0. In binary128 it is
+``0x7FFF8000_00000000_00000000_00000000``, and in decimal128 it is
+``0x7C000000_00000000_00000000_00000000``.
+
+Preferred exponent
+------------------
+
+An exact decimal result takes the exponent nearest zero at which its
+coefficient fits 34 digits. Binary 1.0 therefore gives coefficient 1 with
+exponent 0, binary 0.5 gives 5E-1, and binary 10^35 gives coefficient 10^33
+with exponent 2. An inexact decimal result has a full 34-digit coefficient.
+When rounding carries a coefficient up to 10^34, the result becomes 10^33 with
+the exponent raised by one.
+
+Subnormals
+----------
+
+Binary subnormal operands are normalised in ``rcu_unpack``, which shifts the
+significand until bit 112 is set and lowers the exponent to match. From there
+they follow the normal path. Decimal to binary produces subnormal results with
+correct rounding at the bottom of the exponent range. No binary128 value is
+subnormal in decimal128.
+
+Power-of-ten table
+------------------
+
+The table holds 626 entries, one for every 16 decades. Entry k, for k from
+-313 to 312, is T_k, the 240-bit truncated significand of 10^(16k). It lies in
+[2^239, 2^240) and satisfies 10^(16k) ~ T_k x 2^(floor(log2 10^(16k)) - 239).
+It is truncated, never rounded. Entries k = 0 to 6 (indices 313 to 319) are
+exact, since 5^96 has 223 bits. Every other entry is short of its power by
+less than one unit in bit 0. A power 10^(16k+j) is formed as T_k times 10^j, with 0 <= j <= 15.
+
+Entry k has index i = k + 313. Word 2i holds bits 239:120 of T_k and word 2i+1
+holds bits 119:0. Word w is stored in SRAM floor(w / 256) at row w mod 256.
+Each SRAM word holds 120 data bits (bits 119:0) and eight check bits (bits
+127:120). The 626 entries fill 1,252 of the 1,280 rows, and words 1,252 to
+1,279 hold zero, which is a valid codeword.
+
+.. list-table:: Entry selection
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Direction
+     - Entry and small power
+   * - Binary to decimal
+     - The operand is x = M x 2^(e2 - 112) with M in [2^112, 2^113) for every
+       finite nonzero operand, subnormals included.
+       D = floor(e2 x 1292913986 / 2^32), an arithmetic shift that rounds
+       toward minus infinity for negative e2.
+       p = 32 - D, k = floor(p / 16), j = p - 16k. Then x x 10^p lies in
+       [10^32, 10^34).
+   * - Decimal to binary
+     - The coefficient has n digits (1 to 34) and the exponent is q. The
+       adjusted exponent is a = q + n - 1, q' = a - 33, k = floor(q' / 16) and
+       j = q' - 16k.
+
+D equals floor(e2 x log10 2) for every e2 from -16494 to 16383, as the
+model's estimator check shows by exact integer comparison over that range.
+Binary to decimal uses k from -307 to 312, and decimal to binary uses k from
+-313 to 306, so the table covers 10^-5008 to 10^5007.
+
+A decimal operand outside the binary128 range is decided by the estimator
+without the table. With a >= 4933 its value is at least 10^4933, above the
+largest binary128 number (about 1.19E+4932), and it takes the overflow result.
+With a <= -4967 its value is below 10^-4966, under half the smallest
+subnormal (2^-16495, about 3.2E-4966), and it takes the underflow result (zero
+or the smallest subnormal, as the sign and direction select) with underflow
+and inexact. Every binary128 operand needs a table entry.
+
+SEC-DED code
+------------
+
+Each word is protected by a (128,120) Hsiao SEC-DED code. Data bit d (0 to
+119) has the d-th column of this list of 8-bit values:
+
+#. the 56 values of weight 3 in increasing order (0x07 to 0xE0),
+#. the 56 values of weight 5 in increasing order (0x1F to 0xF8),
+#. the 8 values of weight 7 in increasing order (0x7F to 0xFE).
+
+Check bit r is the XOR of the data bits whose column has bit r set, so each
+check bit covers exactly 63 data bits. The syndrome is the recomputed check
+bits XOR the stored ones. The 120 data columns and the eight single-bit
+columns of the check bits are all 128 odd-weight 8-bit values, so every
+odd-weight syndrome points at exactly one bit.
+
+.. list-table:: Syndrome decoding
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Syndrome
+     - Action
+     - Counted as
+   * - zero
+     - data used as read
+     - no error
+   * - equal to a data column
+     - that data bit is flipped
+     - corrected
+   * - weight 1
+     - a check bit was wrong, data used as read
+     - corrected
+   * - even weight, nonzero
+     - the word cannot be used
+     - uncorrectable
+
+As examples, data 1 (bit 0 alone) has check bits 0x07, all-ones data has
+0xFF, and all-zero data has 0x00.
+
+Microarchitecture
+=================
+
+Conversion
+----------
+
+Both directions multiply a significand by a power of ten on the same array.
+Binary to decimal computes C = M x 2^(e2 - 112) x 10^p, with p chosen from
+the estimate so that C has 33 or 34 digits before the digit-count adjust.
+Decimal to binary computes the binary significand as C x 10^q' scaled to 113
+bits. It first shifts the BCD coefficient left by 34 - n digits, which lowers
+the exponent to q' = a - 33, so the coefficient has 110 to 113 bits and the
+product's leading bit lands at bit 236 to 240. The scale is T_k x 10^j,
+normalised to 128 bits.
+
+Units
+-----
+
+Every unit is one module in its own file under ``rtl/``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Function
+   * - Multiplier
+     - ``rcu_multiplier``
+     - radix-4 Booth array, 128-bit multiplicand by one ``SLICE_BITS``-wide
+       multiplier slice per pass, two-row carry-save accumulator
+   * - Resolver
+     - ``rcu_resolve``
+     - carry-propagate add of the two accumulator rows in two cycles
+   * - Sequencer
+     - ``rcu_control``
+     - accepts requests and schedules passes, table reads, recheck and result
+   * - Unpack
+     - ``rcu_unpack``
+     - binary field split, special classes, leading-zero count,
+       normalisation of subnormals
+   * - DPD decoder
+     - ``rcu_dpd_decode``
+     - combination field and 11 declets to 34 BCD digits, with the
+       leading-digit count
+   * - DPD encoder
+     - ``rcu_dpd_encode``
+     - 34 BCD digits to canonical declets
+   * - BCD converter
+     - ``rcu_bcd_convert``
+     - digit-group pre-conversion before the array, digit extraction after it
+   * - Exponent estimator
+     - ``rcu_exp_estimate``
+     - decimal or binary exponent estimate, entry k, small power j, the
+       scale's binary exponent, and the out-of-range decisions
+   * - Power-of-ten generator
+     - ``rcu_pow10``
+     - 10^j constants, entry times 10^j on the array, normalisation to 128
+       bits
+   * - Rounding
+     - ``rcu_round``
+     - round decision in all five directions, recheck window, tie residual,
+       exactness, preferred exponent, flags
+   * - Pack
+     - ``rcu_pack``
+     - result fields, specials and default NaNs
+   * - Table
+     - ``rcu_table``
+     - five ``rcu_sram``, address decode, read register, ECC correction, ECC
+       encoding of writes, CTRL and ERRORS
+   * - SEC-DED
+     - ``rcu_secded_encode``, ``rcu_secded_decode``
+     - the (128,120) code
+   * - Register port
+     - ``rcu_regport``
+     - service-domain registers and the four-phase port
+   * - Crossing
+     - ``rcu_cdc_handshake``
+     - four-phase request and acknowledge between the two domains
+   * - Wrappers
+     - ``rcu_sram``, ``rcu_clock_gate``, ``rcu_sync``, ``rcu_reset_sync``
+     - SRAM macro, clock gate, two-flop synchroniser, reset synchroniser
+
+Multiplier and pass
+-------------------
+
+The multiplier holds a 128-bit multiplicand and retires one multiplier slice
+of ``SLICE_BITS`` bits per pass. Radix-4 Booth recoding turns a 24-bit slice
+into 12 digits, each selecting 0, 1 or 2 times the multiplicand with a sign.
+The 12 partial products and the two accumulator rows make 14 rows, which
+full adders reduce to two in six levels (14, 10, 7, 5, 4, 3, 2 rows). The two
+new rows shift right by ``SLICE_BITS`` into the accumulator. The bits that
+leave it are resolved by an adder of ``SLICE_BITS`` bits with a carried bit,
+so the low part of the product stays exact for the rounding window. A load
+starts the accumulator at an addend, which the rounding and residual steps
+use.
+
+A pass is one cycle and is never split, because the pass count sets the
+latency that the FPU's scheduler assumes. It contains the Booth selection, the
+reduction and the shift. A product of a b-bit multiplier needs N passes, the
+least N with N x ``SLICE_BITS`` > b + 1, followed by two resolver cycles.
+
+.. list-table:: Pass figures by slice width
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``SLICE_BITS``
+     - 16
+     - 24 (planned)
+     - 28
+   * - Booth digits per pass
+     - 8
+     - 12
+     - 14
+   * - Rows into the reduction
+     - 10
+     - 14
+     - 16
+   * - Full-adder levels
+     - 5
+     - 6
+     - 6
+   * - Passes for 10^j (50 bits)
+     - 4
+     - 3
+     - 2
+   * - Passes for a significand (113 bits)
+     - 8
+     - 5
+     - 5
+
+The cycle leaves 1.146 ns at SS after the 30 ps uncertainty, which is roughly
+25 to 30 gate levels. Booth selection (about three levels) and six full-adder
+levels (about twelve) use about half of them, by this estimate. The rest goes to the wiring of each slice across
+128 columns and to the feedback from the accumulator, which is the tightest
+path in the block. The final ``SLICE_BITS`` is set at the first synthesis,
+within the legal range of 16 to 28.
+
+Read path
+---------
+
+A conversion read requested in cycle t reaches the SRAM at the end of that
+cycle. The SRAM output (218 ps after the clock, an estimate from the
+typical-only view) is registered at once in the table's read register at the
+end of cycle t+1. In cycle t+2 the word is corrected and written into the
+multiplicand register, ready for the next pass. Each syndrome bit is an XOR of
+64 inputs (63 data bits and the stored check bit), which takes six levels of
+two-input XOR. The column match and the flip add about three levels, so the
+correction fits one cycle with margin. This read is the block's second tight
+path.
+
+Cycle schedule
+--------------
+
+At ``SLICE_BITS`` = 24 a binary-to-decimal conversion without a recheck takes
+36 cycles against the bound of 40.
+
+.. list-table:: Binary to decimal at 24 bits
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Accept, unpack and normalise
+     - 2
+   * - Exponent estimate and table address
+     - 1
+   * - SRAM read and ECC correction
+     - 2
+   * - Entry times 10^j (3 passes), resolve and normalise
+     - 5
+   * - Significand times scale (5 passes) and resolve
+     - 7
+   * - Digit-count adjust (times 10 on the unrounded product), rounding, and
+       the carry from 10^34 to 10^33 with q + 1
+     - 3
+   * - Binary to 34 BCD digits (split by a reciprocal of 10^17,
+       back-multiply, digit extraction)
+     - 14
+   * - Trailing-zero strip, DPD encoding, pack
+     - 2
+   * - Total
+     - 36
+
+A decimal-to-binary conversion takes about 26 cycles, because its BCD to
+binary conversion runs on the array while the table is read. A recheck comes
+after the first rounding and before the digit conversion, so it has 44 cycles
+(80 less 36) for the rerun with the low word, the second rounding and any
+residual product. The model prints the schedule of every test case and marks
+the cases that recheck.
+
+The bounds of 40 and 80 cycles hold at whatever width the first synthesis
+sets. At 16 bits the same schedule needs six more passes and comes to about
+43 cycles, so a width below 24 also needs a shorter schedule. At 28 bits the
+power of ten takes one pass less.
+
+Recheck and residual
+--------------------
+
+The scale is built from the high word of the entry, so a product can lie just
+below its true value. When the product falls within the error bound of a
+rounding boundary, the scale and the product are computed again with the low
+word. The boundaries are the midpoints and also the representable values.
+Without the second kind, an exact result such as decimal 0.5 or binary 1E+35,
+computed through a truncated entry, would land just below its representable
+value, round wrongly in the directed modes and raise inexact in the others.
+The recheck window is specified in the model.
+
+When the window still holds a boundary after the recheck, one residual
+product on the array settles whether the value lies exactly on it. This is
+possible while the power of five in the residual is below 5^50 (5^49 has 114
+bits, so the product takes five passes). From 5^50 up no value lies on a
+boundary, so a product still inside the window rounds as it lies. The model's
+search over the continued-fraction approximations of every operand finds no
+value above a boundary by less than the truncation error.
+
+Table words per conversion
+--------------------------
+
+Every conversion that needs the table reads both words of its entry (2i and
+2i+1), once each, whether or not it rechecks. Its table error and the error
+counts therefore depend only on the operand and the table contents.
+
+.. list-table:: Table words read
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Case
+     - Words read
+   * - Reserved rounding code
+     - none
+   * - Zero, infinity or NaN
+     - none
+   * - TABLE_VALID is 0 when the request is accepted
+     - none
+   * - Decimal to binary decided by the estimator (a >= 4933 or a <= -4967)
+     - none
+   * - Every other conversion, with or without a recheck
+     - 2i and 2i+1
+   * - Residual exactness product (its power of five comes from constants)
+     - none
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as tall, with the long edge to the
+south. It starts from 46% utilisation, counting cells, taps and macros over
+the core area.
+
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Standard-cell area (estimate)
+     - 5,800 um2
+   * - Macro area (5 x 16.72 x 84 um)
+     - 7,022 um2
+   * - Core area at 46% ((5,800 + 7,022) / 0.46)
+     - 27,874 um2
+   * - Core height (square root of 27,874 / 2)
+     - 118 um (437 rows of 0.27 um)
+   * - Core width
+     - 236 um
+   * - Area left for cells after macros and pin channels
+     - 18,726 um2, so the cells fill about 31% of it
+   * - Die size
+     - set at the first synthesis
+
+The cell area, and with it the core size, is set at the first synthesis, and
+the outline is frozen at RTL freeze.
+
+Placement
+---------
+
+::
+
+    north                  scan_ pins (middle)
+   +--------------------------------------------------------------+
+   |SRAM|SRAM|  table read register, ECC, pow10    |SRAM|SRAM|SRAM|
+   | W1 | W0 |                                     | E0 | E1 | E2 |
+   | MY | MY |        multiplier (centre)          | R0 | R0 | R0 |
+   |    |    |                                     |    |    |    |
+   +---------+   BCD conversion, resolver, round   +--------------+
+   | regport |   unpack, DPD decode and encode, pack, result reg  |
+   +--------------------------------------------------------------+
+    west: reg_ pins, svc_clk, svc_rst_n    south: req_ and rsp_ pins, clk, rst_n
+
+The SRAMs stand upright (16.72 x 84 um), two in the north-west corner and
+three in the north-east corner, flush with the core edges. Their pins lie on
+one long edge, so the west pair is mirrored (MY) and the east three stay at
+R0, and every pin edge faces the centre. Each pin edge gets a 5 um channel
+with a hard placement blockage. The west bank then takes 43.4 um of the north
+edge and the east bank 65.2 um, which leaves 127 um between them for the
+table logic and the top of the multiplier, and 34 um of height under the
+banks. The macros block M1 to M4, and M5 to M7 route over them.
+
+The multiplier sits at the centre of the core in its own placement region,
+between the table words arriving from the north and the operands and results
+at the south edge. Macros are placed by a query on their master, and pins by
+script from the pin list.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 50 13 25
+
+   * - Edge
+     - Pins
+     - Count
+     - Room
+   * - South
+     - ``req_*`` (140), ``rsp_*`` (141), ``clk``, ``rst_n``
+     - 283
+     - 236 um, about 0.83 um per pin
+   * - West
+     - ``reg_*`` (83), ``svc_clk``, ``svc_rst_n``
+     - 85
+     - 34 um under the bank, about 0.4 um per pin
+   * - North
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - the middle of the edge
+
+The south edge follows the FPU's pin order, written as a committed pin list
+that the FPU holds. Operand bit i stands next to result bit i, from west to
+east, with ``clk`` and ``rst_n`` at the middle.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and ``svc_clk`` on the west
+edge. Clock gating is used throughout. Each register group has its own
+``rcu_clock_gate``, which instantiates ``ICGx*_ASAP7_75t_L`` with ``scan_en``
+on SE. The enable of a gate includes the synchronous reset of its registers,
+because a register behind a closed gate never sees its reset. Yosys
+``clockgate`` is not used, since it drops that reset. The SRAM clock pins are
+taken off before clock tree synthesis and connected to the register tree
+after it, so the read registers and the macros are balanced.
+
+Every output comes from a register, through at most one gate for the reset,
+because the port budgets leave no room for a path from an input to an output.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Time left
+   * - Request input to its first register
+     - 1,176 - 470 - 30 = 676 ps, less setup
+   * - Register to a result output
+     - 1,176 - 530 - 30 = 616 ps, including clock to output
+   * - Request input straight to an output
+     - 1,176 - 470 - 530 - 30 = 146 ps, too little
+   * - Register-port input to its first register
+     - 5,000 - 2,500 - 150 = 2,350 ps
+   * - Register-port input straight to ``reg_ack``
+     - 5,000 - 2,500 - 2,500 - 150 = -150 ps, impossible
+
+Port delays are taken from the clock's mean arrival and applied again after
+the clock tree. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
+output drives 5 fF, with minimum delays of 0.
+
+Resets
+------
+
+Each reset passes a two-flop ``rcu_reset_sync`` in its own domain and acts
+synchronously on assertion and release, because no ASAP7 scan flop has an
+asynchronous reset. A reset must be held for at least four cycles of its clock
+with the clock running. The effect of each reset alone is given in the
+interface document.
+
+Crossings
+---------
+
+Accesses to the core-domain registers (CTRL, ERRORS and CMD) cross by a
+four-phase handshake of two-flop synchronised levels, one access at a time.
+The payload (address, write data and staging word) is copied into a holding
+register without reset when the access starts, and stays stable until the
+core has finished with it. Read data returns in a held register qualified by
+the acknowledge. The core domain's reset state and its busy level return
+through synchronisers for STATUS.
+
+At power-on the request flop of the service domain can come up at 1 before
+``svc_rst_n`` reaches it. The core side therefore takes the raw ``svc_rst_n``
+through an ``rcu_sync`` into ``clk``, and accepts no request while it shows
+the service domain in reset. ``rst_n`` sets the core side to that state.
+
+The crossing paths take ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, each with its written reason.
+
+Scan
+----
+
+Every flop is replaced by an ``SDFH`` scan flop by an odb script after the
+floorplan, and stitched by location after global placement into eight chains
+that differ by at most one flop. The RTL ties ``scan_out`` low until then. The
+service-domain flops close one chain behind a ``DLLx1`` lockup latch. The
+chain length is set at the first synthesis.
+
+In ``shift`` both clocks run at 10 ns on one waveform and are timed together,
+with ``scan_en`` at 1. In ``func`` the scan flop's SI check stays timed with
+``scan_en`` at 0, so the path from the lockup latch into the first
+service-domain flop takes ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold`` and a written reason. The project's own simulation
+flushes every chain.
+
+Power grid and threshold voltage
+================================
+
+VDD and VSS run as M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. Signals use M1 to M7 only. The
+M4 supply stripes of the SRAMs connect to the M5 straps. Static IR drop is
+held within 3% per rail, with each SRAM adding 2.5 mW (12.5 mW for the five).
+
+LVT is the base flavour and provides the flops and clock buffers. SLVT goes
+only where timing repair needs it, on at most 32% of instances (fill, taps and
+decaps aside). Synthesis bars ``*_ASAP7_75t_SL`` on make's command line,
+because those cells have the same area as LVT and the mapper would otherwise
+take them freely. After routing, SLVT cells with positive slack are swapped
+back to LVT. The share is recorded at each stage.
+
+Constraints
+===========
+
+The SDC is in ps and split by mode into ``constraints/func.sdc`` and
+``constraints/shift.sdc``, each arranged by clock and interface. Timing repair
+covers the SS and FF corners. The SRAM has a typical-only timing view, which
+gets a 10% derate, so every figure that rests on it is an estimate.
+
+Figures from the first synthesis
+================================
+
+These figures are set at the first synthesis and then entered here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - First synthesis
+   * - Standard cells
+     - about 48,000
+     - set at the first synthesis
+   * - Standard-cell area
+     - 5,800 um2
+     - set at the first synthesis
+   * - ``SLICE_BITS``
+     - 24
+     - set at the first synthesis
+   * - Core size
+     - 236 x 118 um
+     - set at the first synthesis
+   * - Die size
+     - core plus margin
+     - set at the first synthesis
+   * - Flops per scan chain
+     - (flops / 8)
+     - set at the first synthesis
