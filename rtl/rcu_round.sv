@@ -1,0 +1,358 @@
+// Rounding
+
+module rcu_round
+  import rcu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               scan_en,
+
+  // steps, one cycle each, in this order
+  input  logic               locate,
+  input  logic               extract,
+  input  logic               scale_fraction,
+  input  logic               decide,
+  input  logic               finish_decimal,
+
+  // conversion
+  input  logic               to_binary,
+  input  logic [2:0]         rnd,
+  input  logic               sign,
+  input  logic               recheck,
+  input  logic [240:0]       product,
+  input  logic signed [15:0] binary_exponent,
+  input  logic signed [15:0] entry_exponent,
+  input  logic [5:0]         scale_shift,
+  input  logic signed [13:0] power,
+  input  logic [6:0]         operand_zeros,
+  input  logic [135:0]       digits,
+
+  // decision
+  output logic               need_recheck,
+  output logic               inexact,
+
+  // decimal result
+  output logic [112:0]       integer_part,
+  output logic [135:0]       dec_digits,
+  output logic signed [13:0] dec_exponent,
+
+  // binary result
+  output logic [112:0]       bin_significand,
+  output logic [14:0]        bin_exponent,
+  output logic               overflow,
+  output logic               underflow
+);
+
+  localparam logic [112:0] TEN_33 = 113'd1000000000000000000000000000000000;
+  localparam int ULP_SUBNORMAL = -16494;
+
+  logic               locate_clk;
+  logic               extract_clk;
+  logic               decide_clk;
+
+  // locate
+  logic               increment;
+  logic               adjusted;
+  logic [3:0]         last_digit;
+  logic signed [13:0] decimal_exponent;
+  logic [2:0]         lead_offset;
+  logic signed [16:0] lead;
+  logic signed [16:0] product_exponent;
+  logic signed [16:0] value_exponent;
+  logic signed [16:0] subnormal_position;
+  logic signed [16:0] binary_position;
+  logic               subnormal;
+  logic [7:0]         position_next;
+  logic [7:0]         position;
+  logic               fine_grid;
+  logic               deep_tiny;
+  logic               early_overflow;
+  logic signed [16:0] ulp_exponent;
+
+  // extract
+  logic [240:0]       all_ones;
+  logic [240:0]       fraction_mask;
+  logic [240:0]       fraction;
+  logic [244:0]       tenfold;
+
+  // decide
+  logic [7:0]         grid;
+  logic [6:0]         window_bits;
+  logic [240:0]       below_mask;
+  logic [240:0]       ones_mask;
+  logic               below_nonzero;
+  logic               top_ones;
+  logic               window;
+  logic [1:0]         round_bits;
+  logic signed [16:0] grid_gamma;
+  logic signed [16:0] grid_base;
+  logic signed [16:0] grid_exponent;
+  logic signed [14:0] used_power;
+  logic               boundary_possible;
+  logic               boundary;
+  logic [2:0]         boundary_sum;
+  logic [1:0]         corrected_bits;
+  logic               carry;
+  logic               half;
+  logic               sticky;
+  logic               least;
+  logic               round_away;
+  logic               fine_away;
+  logic               reaches_normal;
+
+  // finish
+  logic               finish_clk;
+  logic [135:0]       combined;
+  logic [33:0]        nine;
+  logic [33:0]        zero_digit;
+  logic [33:0]        carry_in;
+  logic [135:0]       incremented;
+  logic               past_limit;
+  logic [135:0]       renormalized;
+  logic signed [13:0] renormalized_exponent;
+  logic [5:0]         trailing_digits;
+  logic [5:0]         strip_next;
+  logic [135:0]       finish_digits;
+  logic signed [13:0] finish_exponent;
+  logic [5:0]         strip;
+  logic [113:0]       rounded;
+  logic signed [16:0] final_ulp;
+  logic               too_large;
+  logic               tiny;
+
+  // Gate each step's registers
+  rcu_clock_gate locate_gate (
+    .clk         (clk),
+    .enable      (locate),
+    .test_enable (scan_en),
+    .gated_clk   (locate_clk)
+  );
+
+  rcu_clock_gate extract_gate (
+    .clk         (clk),
+    .enable      (extract | scale_fraction),
+    .test_enable (scan_en),
+    .gated_clk   (extract_clk)
+  );
+
+  rcu_clock_gate finish_gate (
+    .clk         (clk),
+    .enable      (finish_decimal),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
+  rcu_clock_gate decide_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  // Find the leading bit of a decimal-to-binary product (bit 235 to 240)
+  always_comb begin
+    if (product[240]) lead_offset = 3'd5;
+    else if (product[239]) lead_offset = 3'd4;
+    else if (product[238]) lead_offset = 3'd3;
+    else if (product[237]) lead_offset = 3'd2;
+    else if (product[236]) lead_offset = 3'd1;
+    else lead_offset = 3'd0;
+  end
+
+  // Place the rounding position.
+  // Binary to decimal: value = P / 2^r with r = 239 - e2 - E_k - sh (one less after a recheck).
+  // Decimal to binary: value = P * 2^G with G = E_k + sh - 127 (one more after a recheck).
+  assign lead = 17'sd235 + 17'(signed'({1'b0, lead_offset}));
+  assign product_exponent = 17'(entry_exponent) + 17'(signed'({1'b0, scale_shift})) - 17'sd127 + 17'(signed'({1'b0, recheck}));
+  assign value_exponent = lead + product_exponent;
+  assign subnormal = value_exponent < -17'sd16382;
+  assign subnormal_position = 17'(ULP_SUBNORMAL) - product_exponent;
+  assign binary_position = 17'sd239 - 17'(binary_exponent) - 17'(entry_exponent) - 17'(signed'({1'b0, scale_shift})) - 17'(signed'({1'b0, recheck}));
+
+  always_comb begin
+    if (!to_binary) begin
+      position_next = binary_position[7:0];
+    end
+    else if (!subnormal) begin
+      position_next = 8'(lead - 17'sd112);
+    end
+    else if (subnormal_position > 17'sd243) begin
+      position_next = 8'd243;
+    end
+    else begin
+      position_next = subnormal_position[7:0];
+    end
+  end
+
+  always_ff @(posedge locate_clk) begin
+    position <= position_next;
+    fine_grid <= to_binary & (value_exponent == -17'sd16383);
+    deep_tiny <= to_binary & (value_exponent < -17'sd16383);
+    early_overflow <= to_binary & (value_exponent > 17'sd16383);
+    ulp_exponent <= subnormal ? 17'(ULP_SUBNORMAL) : value_exponent - 17'sd112;
+  end
+
+  // Sum the exponent terms of the exactness test ahead of the decision
+  assign grid_gamma = to_binary ? -ulp_exponent : 17'(binary_exponent) - 17'sd112;
+
+  always_ff @(posedge extract_clk) begin
+    if (extract) begin
+      grid_base <= grid_gamma + 17'(signed'({1'b0, operand_zeros})) + (fine_grid ? 17'sd2 : 17'sd1);
+    end
+  end
+
+  // Split the product at the rounding position
+  assign all_ones = '1;
+  assign fraction_mask = ~(all_ones << position);
+  assign tenfold = {fraction, 3'd0} + {2'd0, fraction, 1'd0};
+
+  // Adjust the digit count on the unrounded product, times ten below 10^33
+  always_ff @(posedge extract_clk) begin
+    if (extract) begin
+      integer_part <= 113'(product >> position);
+      fraction <= product & fraction_mask;
+      adjusted <= 1'b0;
+      last_digit <= 4'd0;
+    end
+    else begin
+      adjusted <= ~to_binary & (integer_part < TEN_33);
+      if (~to_binary & (integer_part < TEN_33)) begin
+        fraction <= tenfold[240:0] & fraction_mask;
+        last_digit <= 4'(tenfold >> position);
+      end
+    end
+  end
+
+  // Check the window below each boundary
+  assign grid = fine_grid ? position - 8'd2 : position - 8'd1;
+
+  always_comb begin
+    case ({recheck, adjusted})
+      2'b00:   window_bits = 7'd115;
+      2'b01:   window_bits = 7'd118;
+      2'b10:   window_bits = 7'd2;
+      default: window_bits = 7'd6;
+    endcase
+  end
+
+  assign below_mask = ~(all_ones << grid);
+  assign ones_mask = below_mask & (all_ones << window_bits);
+  assign below_nonzero = |(fraction & below_mask);
+  assign top_ones = &(fraction | ~ones_mask);
+  assign window = ~below_nonzero | top_ones;
+
+  // Take the half and quarter bits
+  assign round_bits[1] = fraction[position-8'd1];
+  assign round_bits[0] = fine_grid ? fraction[position-8'd2] : 1'b0;
+
+  // Decide whether the value is exactly on the boundary above the product.
+  // A power 10^pi with pi >= 0 puts the value on the grid when
+  // gamma + pi + tz(X) + grid shift >= 0. Below zero, a value still in the
+  // window after the recheck lies on the boundary while 5^-pi <= 5^48, and
+  // never does beyond that.
+  assign used_power = 15'(power) + 15'(signed'({1'b0, adjusted}));
+  assign grid_exponent = grid_base + 17'(used_power);
+  assign boundary_possible = (used_power >= 15'sd0) ? (grid_exponent >= 17'sd0) : (recheck & (used_power >= -15'sd48));
+  assign boundary = window & boundary_possible;
+
+  // Round on the boundary or on the product with a nonzero tail
+  assign boundary_sum = {1'b0, round_bits} + (below_nonzero ? (fine_grid ? 3'd1 : 3'd2) : 3'd0);
+  assign carry = boundary & boundary_sum[2];
+  assign corrected_bits = boundary ? boundary_sum[1:0] : round_bits;
+  assign half = corrected_bits[1];
+  assign sticky = ~boundary | corrected_bits[0];
+  assign least = adjusted ? last_digit[0] : integer_part[0];
+
+  always_comb begin
+    case (rnd)
+      RND_NEAREST_EVEN: round_away = half & (sticky | least);
+      RND_UP:           round_away = ~sign & (half | sticky);
+      RND_DOWN:         round_away = sign & (half | sticky);
+      RND_NEAREST_AWAY: round_away = half;
+      default:          round_away = 1'b0;
+    endcase
+  end
+
+  // Round once more at 113 bits for tininess in the top subnormal binade
+  always_comb begin
+    case (rnd)
+      RND_NEAREST_EVEN: fine_away = corrected_bits[0] & (~boundary | corrected_bits[1]);
+      RND_UP:           fine_away = ~sign & (corrected_bits[0] | ~boundary);
+      RND_DOWN:         fine_away = sign & (corrected_bits[0] | ~boundary);
+      RND_NEAREST_AWAY: fine_away = corrected_bits[0];
+      default:          fine_away = 1'b0;
+    endcase
+  end
+
+  assign reaches_normal = (&integer_part[111:0]) & corrected_bits[1] & fine_away;
+
+  always_ff @(posedge decide_clk) begin
+    need_recheck <= window & ~boundary & ~recheck;
+    increment <= carry | round_away;
+    inexact <= half | sticky;
+    tiny <= deep_tiny | (fine_grid & ~reaches_normal);
+  end
+
+  assign decimal_exponent = 14'(-used_power);
+
+  // Append the digit of the adjust and add the increment in BCD
+  assign combined = adjusted ? {digits[131:0], last_digit} : digits;
+
+  for (genvar d = 0; d < 34; d++) begin : g_digit
+    assign nine[d] = combined[4*d+3:4*d] == 4'd9;
+    assign zero_digit[d] = incremented[4*d+3:4*d] == 4'd0;
+    if (d == 0) begin : g_lowest
+      assign carry_in[d] = increment;
+    end
+    else begin : g_upper
+      assign carry_in[d] = increment & (&nine[d-1:0]);
+    end
+    assign incremented[4*d+3:4*d] = ~carry_in[d] ? combined[4*d+3:4*d] :
+                                    nine[d] ? 4'd0 : combined[4*d+3:4*d] + 4'd1;
+  end
+
+  // Renormalise a carry to 10^34 into 10^33 with q + 1
+  assign past_limit = increment & (&nine);
+  assign renormalized = past_limit ? {4'd1, 132'd0} : incremented;
+  assign renormalized_exponent = past_limit ? decimal_exponent + 14'sd1 : decimal_exponent;
+
+  // Strip trailing zeros of an exact result while q < 0
+  always_comb begin
+    trailing_digits = 6'd34;
+    for (int d = 33; d >= 0; d--) begin
+      if (!zero_digit[d]) begin
+        trailing_digits = 6'(d);
+      end
+    end
+  end
+
+  always_comb begin
+    if (inexact | (renormalized_exponent >= 14'sd0)) begin
+      strip_next = 6'd0;
+    end
+    else if (signed'({8'd0, trailing_digits}) > -renormalized_exponent) begin
+      strip_next = 6'(-renormalized_exponent);
+    end
+    else begin
+      strip_next = trailing_digits;
+    end
+  end
+
+  always_ff @(posedge finish_clk) begin
+    finish_digits <= renormalized;
+    finish_exponent <= renormalized_exponent;
+    strip <= strip_next;
+  end
+
+  assign dec_digits = finish_digits >> {strip, 2'b00};
+  assign dec_exponent = finish_exponent + 14'(signed'({1'b0, strip}));
+
+  // Finish the binary result
+  assign rounded = {1'b0, integer_part} + {113'd0, increment};
+  assign final_ulp = rounded[113] ? ulp_exponent + 17'sd1 : ulp_exponent;
+  assign too_large = early_overflow | (final_ulp > 17'sd16271);
+  assign bin_significand = rounded[113] ? {1'b1, 112'd0} : rounded[112:0];
+  assign bin_exponent = bin_significand[112] ? 15'(final_ulp + 17'sd16495) : 15'd0;
+  assign overflow = too_large;
+  assign underflow = tiny & inexact;
+
+endmodule
