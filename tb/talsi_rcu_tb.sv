@@ -1,0 +1,1651 @@
+// Talsi-RCU testbench
+
+`timescale 1ns/1ps
+
+module talsi_rcu_tb;
+  import rcu_pkg::*;
+
+  // limits of the bench
+  localparam int CASE_LIMIT = 4096;
+  localparam int CASE_BITS = 288;
+  localparam int REG_TIMEOUT = 4000;
+  localparam int IDLE_TIMEOUT = 6000;
+  localparam int RESET_ENTRY_LIMIT = 4;
+  localparam int ERROR_PRINT_LIMIT = 20;
+  localparam int STALL_NS = 40000;
+
+  // default results
+  localparam logic [127:0] BINARY_QNAN = 128'h7FFF8000_00000000_00000000_00000000;
+  localparam logic [127:0] DECIMAL_QNAN = 128'h7C000000_00000000_00000000_00000000;
+  localparam logic [3:0] FLAGS_INVALID = 4'b1000;
+  localparam logic [3:0] FLAGS_OVERFLOW = 4'b0101;
+  localparam logic [3:0] FLAGS_UNDERFLOW = 4'b0011;
+
+  typedef struct packed {
+    logic [127:0] operand;
+    logic         dir;
+    logic [2:0]   rnd;
+    logic [5:0]   tag;
+    logic [127:0] result;
+    logic [3:0]   flags;
+    logic         table_err;
+    logic         rechecks;
+    logic         timed;
+    logic         uses_table;
+    logic [15:0]  entry;
+    logic [31:0]  number;
+    logic [63:0]  accepted;
+  } conversion_t;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         svc_clk = 1'b0;
+  logic         svc_rst_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [127:0] req_operand = '0;
+  logic         req_dir = 1'b0;
+  logic [2:0]   req_rnd = '0;
+  logic [5:0]   req_tag = '0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b0;
+  logic [127:0] rsp_result;
+  logic [3:0]   rsp_flags;
+  logic         rsp_table_err;
+  logic [5:0]   rsp_tag;
+  logic         reg_req = 1'b0;
+  logic         reg_ack;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  talsi_rcu dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .svc_clk       (svc_clk),
+    .svc_rst_n     (svc_rst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_operand   (req_operand),
+    .req_dir       (req_dir),
+    .req_rnd       (req_rnd),
+    .req_tag       (req_tag),
+    .rsp_valid     (rsp_valid),
+    .rsp_ready     (rsp_ready),
+    .rsp_result    (rsp_result),
+    .rsp_flags     (rsp_flags),
+    .rsp_table_err (rsp_table_err),
+    .rsp_tag       (rsp_tag),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  string case_file = "";
+  real   clk_period = 1.176;
+  real   svc_period = 2.0;
+  int    seed = 1;
+  bit    clocks_on = 1'b0;
+
+  // bookkeeping
+  int     error_count = 0;
+  longint cycle = 0;
+  longint svc_cycle = 0;
+  bit     checks_on = 1'b0;
+  bit     finished = 1'b0;
+  longint progress_events = 0;
+
+  // case file and table image
+  logic [CASE_BITS-1:0] case_memory [0:CASE_LIMIT-1];
+  logic [CASE_BITS-1:0] table_lines [0:TABLE_WORDS];
+  logic [127:0]         table_image [0:TABLE_WORDS-1];
+  bit                   entry_used [0:TABLE_ENTRIES-1];
+  int                   case_count = 0;
+  logic [7:0]           hsiao_column [0:WORD_DATA_BITS-1];
+
+  // request and result queues
+  conversion_t send_queue[$];
+  conversion_t flight_queue[$];
+  bit          offered = 1'b0;
+  bit          request_enable = 1'b1;
+  int          gap_percent = 0;
+  longint      accepted_count = 0;
+  longint      completed_count = 0;
+  longint      first_accept_cycle = -1;
+  longint      last_complete_cycle = -1;
+
+  // result side state
+  bit           result_open = 1'b0;
+  logic [138:0] result_held = '0;
+  bit           rsp_hold = 1'b0;
+  bit           backpressure = 1'b0;
+  int           stall_cycles = 0;
+  int           pressure_count = 0;
+  bit           pressure_low = 1'b0;
+  bit           ready_ever_low = 1'b0;
+  int           worst_latency = -1;
+  int           worst_recheck_latency = -1;
+  int           worst_latency_case = 0;
+  int           worst_recheck_case = 0;
+
+  // core reset observation
+  int     core_reset_edges = 0;
+  bit     core_entered = 1'b0;
+  longint release_accept_cycle = 0;
+  int     svc_reset_edges = 0;
+  longint completed_in_svc_reset = 0;
+
+  // ---------------------------------------------------------------------
+  // reporting
+
+  task automatic report_error(input string message);
+    error_count++;
+    if (error_count <= ERROR_PRINT_LIMIT) begin
+      $display("ERROR [%0t] %s", $realtime, message);
+    end
+    if (error_count == ERROR_PRINT_LIMIT + 1) begin
+      $display("ERROR further errors are counted but not printed");
+    end
+  endtask
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("SUMMARY test %s: %0d conversions accepted, %0d results taken, %0d errors", test_name,
+             accepted_count, completed_count, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic fatal(input string message);
+    report_error(message);
+    $display("ERROR run stopped");
+    finish_run();
+  endtask
+
+  task automatic phase(input string name);
+    $display("PHASE %s at cycle %0d", name, cycle);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // SEC-DED code of the table words
+
+  task automatic build_hsiao();
+    int column;
+    column = 0;
+    foreach (hsiao_column[d]) begin
+      hsiao_column[d] = '0;
+    end
+    for (int weight = 3; weight <= 7; weight += 2) begin
+      for (int value = 0; value < 256; value++) begin
+        if ($countones(value) == weight) begin
+          hsiao_column[column] = 8'(value);
+          column++;
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] check_bits(input logic [119:0] data);
+    logic [7:0] check;
+    check = '0;
+    for (int d = 0; d < WORD_DATA_BITS; d++) begin
+      if (data[d]) begin
+        check = check ^ hsiao_column[d];
+      end
+    end
+    return check;
+  endfunction
+
+  function automatic logic [127:0] codeword(input logic [119:0] data);
+    return {check_bits(data), data};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // operand classes
+
+  function automatic bit is_special(input logic [127:0] operand, input logic dir);
+    logic [3:0] msd;
+    bit         zero;
+    if (dir == DIR_BIN_TO_DEC) begin
+      if (operand[126:112] == '1) begin
+        return 1'b1;
+      end
+      return operand[126:0] == '0;
+    end
+    if (operand[126:123] == 4'b1111) begin
+      return 1'b1;
+    end
+    if (operand[126:125] == 2'b11) begin
+      msd = {3'b100, operand[122]};
+    end else begin
+      msd = {1'b0, operand[124:122]};
+    end
+    zero = (msd == 4'd0);
+    for (int declet = 0; declet < 11; declet++) begin
+      if (operand[declet*10 +: 10] != 10'd0) begin
+        zero = 1'b0;
+      end
+    end
+    return zero;
+  endfunction
+
+  function automatic logic [127:0] default_nan(input logic dir);
+    return (dir == DIR_BIN_TO_DEC) ? DECIMAL_QNAN : BINARY_QNAN;
+  endfunction
+
+  // Apply the table-error rule to a case: a reserved rounding code and the specials come first.
+  function automatic conversion_t without_table(input conversion_t item);
+    conversion_t changed;
+    changed = item;
+    if (item.rnd <= 3'd4 && !is_special(item.operand, item.dir)) begin
+      changed.result = default_nan(item.dir);
+      changed.flags = 4'b0000;
+      changed.table_err = 1'b1;
+    end
+    return changed;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // case files
+
+  function automatic conversion_t case_item(input int index);
+    conversion_t item;
+    logic [CASE_BITS-1:0] line;
+    line = case_memory[index];
+    item = '0;
+    item.dir = line[284];
+    item.rnd = line[282:280];
+    item.flags = line[279:276];
+    item.rechecks = line[273];
+    item.uses_table = line[272];
+    item.entry = line[271:256];
+    item.operand = line[255:128];
+    item.result = line[127:0];
+    item.table_err = 1'b0;
+    item.timed = 1'b1;
+    item.number = 32'(index + 1);
+    item.tag = 6'($urandom);
+    return item;
+  endfunction
+
+  task automatic read_cases(input string name, input int limit);
+    string path;
+    logic [CASE_BITS-1:0] line;
+    case_file = name;
+    path = {cases_dir, "/", name};
+    foreach (case_memory[i]) begin
+      case_memory[i] = '1;
+    end
+    $readmemh(path, case_memory);
+    case_count = 0;
+    while (case_count < CASE_LIMIT && case_memory[case_count] !== '1) begin
+      case_count++;
+    end
+    if (case_count > limit) begin
+      case_count = limit;
+    end
+    if (case_count == 0) begin
+      fatal($sformatf("%s holds no cases", path));
+    end
+    for (int i = 0; i < case_count; i++) begin
+      line = case_memory[i];
+      if ($isunknown(line) || line[287:285] != 3'd0 || line[275:274] != 2'd0
+          || (line[272] && line[271:256] >= 16'(TABLE_ENTRIES))) begin
+        fatal($sformatf("%s case %0d is malformed: %072h", path, i + 1, line));
+      end
+      if (line[272]) begin
+        entry_used[int'(line[271:256])] = 1'b1;
+      end
+    end
+    $display("PHASE read %0d cases from %s", case_count, path);
+  endtask
+
+  task automatic read_table();
+    string path;
+    path = {cases_dir, "/table.hex"};
+    foreach (table_lines[w]) begin
+      table_lines[w] = '1;
+    end
+    $readmemh(path, table_lines);
+    for (int w = 0; w < TABLE_WORDS; w++) begin
+      if ($isunknown(table_lines[w]) || table_lines[w][287:128] != '0) begin
+        fatal($sformatf("%s word %0d is missing or malformed", path, w));
+      end
+      table_image[w] = table_lines[w][127:0];
+      if (table_image[w][127:120] != check_bits(table_image[w][119:0])) begin
+        report_error($sformatf("%s word %0d has check bits %02h, the code gives %02h", path, w,
+                               table_image[w][127:120], check_bits(table_image[w][119:0])));
+      end
+    end
+  endtask
+
+  function automatic int entries_used();
+    int count;
+    count = 0;
+    foreach (entry_used[i]) begin
+      if (entry_used[i]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // clocks and watchdog
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(clk_period / 2.0);
+      /* verilator lint_on ZERODLY */
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #0.37;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(svc_period / 2.0);
+      /* verilator lint_on ZERODLY */
+      svc_clk = ~svc_clk;
+    end
+  end
+
+  // End a run that outlives its limit, or that sees no handshake on any port for STALL_NS.
+  task automatic start_watchdog(input real limit_ns);
+    fork
+      begin
+        /* verilator lint_off ZERODLY */
+        #(limit_ns);
+        /* verilator lint_on ZERODLY */
+        $display("ERROR watchdog: test %s still running after %0.0f ns", test_name, limit_ns);
+        error_count++;
+        finish_run();
+      end
+      begin
+        longint seen;
+        forever begin
+          seen = progress_events;
+          #(STALL_NS);
+          if (progress_events == seen) begin
+            $display("ERROR watchdog: no handshake on any port for %0d ns", STALL_NS);
+            error_count++;
+            finish_run();
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------------
+  // core-side monitor and drivers
+
+  function automatic logic [138:0] result_payload();
+    return {rsp_result, rsp_flags, rsp_table_err, rsp_tag};
+  endfunction
+
+  task automatic check_result(input conversion_t item);
+    if (rsp_result !== item.result || rsp_flags !== item.flags || rsp_table_err !== item.table_err
+        || rsp_tag !== item.tag) begin
+      report_error($sformatf({"%s case %0d dir %0d rnd %0d operand %032h: result %032h flags %04b",
+                              " table_err %0d tag %02h, expected %032h flags %04b table_err %0d tag %02h"},
+                             (item.number == 0) ? "bench" : case_file, item.number, item.dir, item.rnd,
+                             item.operand, rsp_result, rsp_flags, rsp_table_err, rsp_tag, item.result,
+                             item.flags, item.table_err, item.tag));
+    end
+  endtask
+
+  task automatic record_latency(input conversion_t item);
+    int latency;
+    latency = int'(cycle - item.accepted);
+    if (!item.timed) begin
+      return;
+    end
+    if (item.rechecks) begin
+      if (latency > worst_recheck_latency) begin
+        worst_recheck_latency = latency;
+        worst_recheck_case = int'(item.number);
+      end
+    end else if (latency > worst_latency) begin
+      worst_latency = latency;
+      worst_latency_case = int'(item.number);
+    end
+  endtask
+
+  // A waiting result that drops marks the entry into reset, and req_ready must be low in that cycle.
+  task automatic observe_core_reset();
+    core_reset_edges++;
+    if (!core_entered) begin
+      if (result_open && rsp_valid === 1'b0) begin
+        if (req_ready !== 1'b0) begin
+          report_error("rsp_valid fell on entering reset while req_ready stayed high");
+        end
+        core_entered = 1'b1;
+        result_open = 1'b0;
+        $display("PHASE waiting result dropped %0d cycles after rst_n fell", core_reset_edges);
+      end else if (core_reset_edges >= RESET_ENTRY_LIMIT) begin
+        if (rsp_valid !== 1'b0 || req_ready !== 1'b0) begin
+          report_error($sformatf("req_ready %0b rsp_valid %0b still high %0d cycles after rst_n fell",
+                                 req_ready, rsp_valid, core_reset_edges));
+        end
+        core_entered = 1'b1;
+        result_open = 1'b0;
+      end
+    end else if (rsp_valid !== 1'b0 || req_ready !== 1'b0) begin
+      report_error($sformatf("req_ready %0b rsp_valid %0b during core reset", req_ready, rsp_valid));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    // take a request
+    if (checks_on && req_valid && req_ready === 1'b1 && offered) begin
+      conversion_t item;
+      item = send_queue.pop_front();
+      item.accepted = 64'(cycle);
+      flight_queue.push_back(item);
+      offered = 1'b0;
+      accepted_count++;
+      progress_events++;
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = cycle;
+      end
+      if (release_accept_cycle < 0) begin
+        release_accept_cycle = cycle;
+      end
+    end
+
+    // follow the core reset
+    if (checks_on && rst_n === 1'b0) begin
+      observe_core_reset();
+    end else begin
+      core_reset_edges = 0;
+      core_entered = 1'b0;
+    end
+
+    // check a result
+    if (checks_on && !(rst_n === 1'b0 && core_entered)) begin
+      if (rsp_valid === 1'b1) begin
+        if (!result_open) begin
+          result_open = 1'b1;
+          result_held = result_payload();
+          if (flight_queue.size() == 0) begin
+            report_error($sformatf("result %032h tag %02h without a request", rsp_result, rsp_tag));
+          end else begin
+            check_result(flight_queue[0]);
+            record_latency(flight_queue[0]);
+          end
+        end else if (result_payload() !== result_held) begin
+          report_error($sformatf("result changed from %035h to %035h while rsp_ready was low",
+                                 result_held, result_payload()));
+          result_held = result_payload();
+        end
+        if (rsp_ready) begin
+          result_open = 1'b0;
+          if (flight_queue.size() > 0) begin
+            void'(flight_queue.pop_front());
+          end
+          completed_count++;
+          progress_events++;
+          last_complete_cycle = cycle;
+          if (svc_rst_n === 1'b0) begin
+            completed_in_svc_reset++;
+          end
+        end
+      end else if (rsp_valid === 1'b0) begin
+        if (result_open) begin
+          report_error("rsp_valid fell before the result was taken");
+        end
+        result_open = 1'b0;
+      end else begin
+        report_error("rsp_valid is unknown");
+      end
+      if ($isunknown(req_ready)) begin
+        report_error("req_ready is unknown");
+      end
+    end
+
+    // drive rsp_ready
+    if (stall_cycles > 0) begin
+      rsp_ready <= 1'b0;
+      stall_cycles--;
+    end else if (rsp_hold) begin
+      rsp_ready <= 1'b0;
+    end else if (backpressure) begin
+      if (pressure_count == 0) begin
+        pressure_low = ($urandom_range(99) < 40);
+        pressure_count = pressure_low ? $urandom_range(24, 1) : $urandom_range(16, 1);
+      end
+      pressure_count--;
+      rsp_ready <= !pressure_low;
+    end else begin
+      rsp_ready <= 1'b1;
+    end
+    if (checks_on && (stall_cycles > 0 || rsp_hold || (backpressure && pressure_low))) begin
+      ready_ever_low = 1'b1;
+    end
+
+    // drive the next request, or junk while idle
+    if (!offered) begin
+      if (checks_on && request_enable && send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+        req_valid <= 1'b1;
+        req_operand <= send_queue[0].operand;
+        req_dir <= send_queue[0].dir;
+        req_rnd <= send_queue[0].rnd;
+        req_tag <= send_queue[0].tag;
+        offered = 1'b1;
+      end else begin
+        req_valid <= 1'b0;
+        req_operand <= {$urandom, $urandom, $urandom, $urandom};
+        req_dir <= 1'($urandom);
+        req_rnd <= 3'($urandom);
+        req_tag <= 6'($urandom);
+      end
+    end
+  end
+
+  // service-side monitor
+  always @(posedge svc_clk) begin
+    svc_cycle = svc_cycle + 1;
+    if (checks_on && svc_rst_n === 1'b0) begin
+      svc_reset_edges++;
+      if (svc_reset_edges >= RESET_ENTRY_LIMIT && reg_ack !== 1'b0) begin
+        report_error($sformatf("reg_ack is %b %0d cycles into the service reset", reg_ack, svc_reset_edges));
+      end
+    end else begin
+      svc_reset_edges = 0;
+      if (checks_on && $isunknown(reg_ack)) begin
+        report_error("reg_ack is unknown");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // conversions
+
+  task automatic send(input conversion_t item);
+    send_queue.push_back(item);
+  endtask
+
+  task automatic wait_idle(input string what);
+    int     quiet;
+    longint progress;
+    quiet = 0;
+    progress = accepted_count + completed_count;
+    while (send_queue.size() > 0 || flight_queue.size() > 0 || result_open) begin
+      @(posedge clk);
+      if (accepted_count + completed_count != progress) begin
+        progress = accepted_count + completed_count;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet > IDLE_TIMEOUT) begin
+        fatal($sformatf("%s: no progress for %0d cycles with %0d waiting and %0d in flight", what,
+                        IDLE_TIMEOUT, send_queue.size(), flight_queue.size()));
+      end
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_result(input string what);
+    int waited;
+    waited = 0;
+    while (!result_open && waited < IDLE_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!result_open) begin
+      fatal($sformatf("%s: no result within %0d cycles", what, IDLE_TIMEOUT));
+    end
+  endtask
+
+  // Send every case of the file: mode 0 as written, 1 with TABLE_VALID at 0.
+  task automatic send_cases(input int mode);
+    conversion_t item;
+    for (int i = 0; i < case_count; i++) begin
+      item = case_item(i);
+      if (mode == 1) begin
+        item = without_table(item);
+      end
+      send(item);
+    end
+  endtask
+
+  task automatic run_cases(input string what, input int mode);
+    phase($sformatf("%s: %0d cases of %s", what, case_count, case_file));
+    send_cases(mode);
+    wait_idle(what);
+  endtask
+
+  function automatic conversion_t bench_item(input logic [127:0] operand, input logic dir, input logic [2:0] rnd,
+                                             input logic [127:0] result, input logic [3:0] flags,
+                                             input logic table_err);
+    conversion_t item;
+    item = '0;
+    item.operand = operand;
+    item.dir = dir;
+    item.rnd = rnd;
+    item.result = result;
+    item.flags = flags;
+    item.table_err = table_err;
+    item.timed = 1'b0;
+    item.tag = 6'($urandom);
+    return item;
+  endfunction
+
+  // bench-made operands
+  localparam logic [127:0] BINARY_ONE = 128'h3FFF0000_00000000_00000000_00000000;
+  localparam logic [127:0] BINARY_INF = 128'h7FFF0000_00000000_00000000_00000000;
+  localparam logic [127:0] BINARY_MAX = 128'h7FFEFFFF_FFFFFFFF_FFFFFFFF_FFFFFFFF;
+  localparam logic [127:0] BINARY_SNAN = 128'h7FFF0000_00000000_00000000_00000001;
+  localparam logic [127:0] BINARY_TINY = 128'h00000000_00000000_00000000_00000001;
+  localparam logic [127:0] DECIMAL_ONE = 128'h22080000_00000000_00000000_00000001;
+  localparam logic [127:0] DECIMAL_ZERO = 128'h22080000_00000000_00000000_00000000;
+  localparam logic [127:0] DECIMAL_INF = 128'h78000000_00000000_00000000_00000000;
+  localparam logic [127:0] DECIMAL_SNAN = 128'h7E000000_00000000_00000000_00000000;
+  localparam logic [127:0] DECIMAL_HUGE = 128'h43FFC000_00000000_00000000_00000001;
+  localparam logic [127:0] DECIMAL_TINY = 128'h00000000_00000000_00000000_00000001;
+  localparam logic [127:0] SIGN = {1'b1, 127'b0};
+  localparam int ENTRY_BINARY_ONE = 315;
+  localparam int ENTRY_DECIMAL_ONE = 310;
+
+  function automatic logic [127:0] overflow_result(input logic negative, input logic [2:0] rnd);
+    bit to_max;
+    to_max = (rnd == RND_TOWARD_ZERO) || (rnd == RND_UP && negative) || (rnd == RND_DOWN && !negative);
+    return (to_max ? BINARY_MAX : BINARY_INF) | (negative ? SIGN : '0);
+  endfunction
+
+  function automatic logic [127:0] underflow_result(input logic negative, input logic [2:0] rnd);
+    bit to_tiny;
+    to_tiny = (rnd == RND_UP && !negative) || (rnd == RND_DOWN && negative);
+    return (to_tiny ? BINARY_TINY : '0) | (negative ? SIGN : '0);
+  endfunction
+
+  // Send the bench's own cases; with the table valid they add binary 1.0 and decimal 1 (entries 315 and 310).
+  task automatic send_bench_cases(input bit table_valid);
+    for (int rnd = 0; rnd < 8; rnd++) begin
+      logic [2:0] code;
+      bit         reserved;
+      code = 3'(rnd);
+      reserved = (rnd > 4);
+
+      // finite operands with and without the table
+      if (reserved) begin
+        send(bench_item(BINARY_ONE, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
+        send(bench_item(DECIMAL_ONE | SIGN, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
+        send(bench_item(DECIMAL_HUGE, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
+      end else if (table_valid) begin
+        send(bench_item(BINARY_ONE, DIR_BIN_TO_DEC, code, DECIMAL_ONE, 4'b0000, 1'b0));
+        send(bench_item(BINARY_ONE | SIGN, DIR_BIN_TO_DEC, code, DECIMAL_ONE | SIGN, 4'b0000, 1'b0));
+        send(bench_item(DECIMAL_ONE, DIR_DEC_TO_BIN, code, BINARY_ONE, 4'b0000, 1'b0));
+        for (int negative = 0; negative < 2; negative++) begin
+          send(bench_item(DECIMAL_HUGE | ((negative != 0) ? SIGN : '0), DIR_DEC_TO_BIN, code,
+                          overflow_result(1'(negative), code), FLAGS_OVERFLOW, 1'b0));
+          send(bench_item(DECIMAL_TINY | ((negative != 0) ? SIGN : '0), DIR_DEC_TO_BIN, code,
+                          underflow_result(1'(negative), code), FLAGS_UNDERFLOW, 1'b0));
+        end
+      end else begin
+        send(bench_item(BINARY_ONE, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, 4'b0000, 1'b1));
+        send(bench_item(BINARY_TINY | SIGN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, 4'b0000, 1'b1));
+        send(bench_item(DECIMAL_ONE, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b1));
+        send(bench_item(DECIMAL_HUGE, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b1));
+        send(bench_item(DECIMAL_TINY | SIGN, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b1));
+      end
+
+      // specials, which never read the table
+      if (reserved) begin
+        send(bench_item(BINARY_QNAN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
+        send(bench_item(SIGN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
+        send(bench_item(DECIMAL_ZERO, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
+        send(bench_item(DECIMAL_INF, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
+      end else begin
+        send(bench_item('0, DIR_BIN_TO_DEC, code, DECIMAL_ZERO, 4'b0000, 1'b0));
+        send(bench_item(SIGN, DIR_BIN_TO_DEC, code, DECIMAL_ZERO | SIGN, 4'b0000, 1'b0));
+        send(bench_item(BINARY_INF | SIGN, DIR_BIN_TO_DEC, code, DECIMAL_INF | SIGN, 4'b0000, 1'b0));
+        send(bench_item(BINARY_QNAN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, 4'b0000, 1'b0));
+        send(bench_item(BINARY_SNAN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
+        send(bench_item(DECIMAL_ZERO | SIGN, DIR_DEC_TO_BIN, code, SIGN, 4'b0000, 1'b0));
+        send(bench_item(DECIMAL_INF, DIR_DEC_TO_BIN, code, BINARY_INF, 4'b0000, 1'b0));
+        send(bench_item(DECIMAL_QNAN, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b0));
+        send(bench_item(DECIMAL_SNAN | SIGN, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
+      end
+    end
+  endtask
+
+  task automatic run_bench_cases(input bit table_valid);
+    phase($sformatf("bench-made cases with TABLE_VALID %0d", table_valid));
+    send_bench_cases(table_valid);
+    wait_idle("bench-made cases");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // register port
+
+  task automatic reg_start(input logic write, input logic [15:0] address, input logic [31:0] data);
+    @(posedge svc_clk);
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+  endtask
+
+  // Wait for reg_ack, drop reg_req and wait for reg_ack to fall, then put junk on the idle port.
+  task automatic reg_finish(output logic [31:0] data);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge svc_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      fatal($sformatf("no reg_ack for %s of 0x%04h within %0d svc_clk cycles", reg_we ? "write" : "read",
+                      reg_addr, REG_TIMEOUT));
+    end
+    data = reg_rdata;
+    progress_events++;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge svc_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < REG_TIMEOUT);
+    if (reg_ack !== 1'b0) begin
+      fatal($sformatf("reg_ack stayed high after reg_req fell at 0x%04h", reg_addr));
+    end
+    reg_we <= 1'($urandom);
+    reg_addr <= 16'($urandom);
+    reg_wdata <= $urandom;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_start(1'b1, address, data);
+    reg_finish(ignored);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_start(1'b0, address, $urandom);
+    reg_finish(data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      report_error($sformatf("%s: read 0x%08h at 0x%04h, expected 0x%08h", what, data, address, expected));
+    end
+  endtask
+
+  // Poll STATUS until no core-domain access is in flight, then compare it.
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[1] !== 1'b0 && polls < 20);
+    if (data !== expected) begin
+      report_error($sformatf("%s: STATUS 0x%08h after %0d reads, expected 0x%08h", what, data, polls, expected));
+    end
+  endtask
+
+  function automatic logic [31:0] command(input int word, input logic [1:0] code);
+    return {5'b0, 11'(word), 14'b0, code};
+  endfunction
+
+  function automatic logic [31:0] errors_value(input int corrected, input int uncorrectable, input int last);
+    return {5'b0, 11'(last), 8'(uncorrectable), 8'(corrected)};
+  endfunction
+
+  task automatic stage(input logic [127:0] value);
+    reg_write(ADDR_DATA0, value[31:0]);
+    reg_write(ADDR_DATA1, value[63:32]);
+    reg_write(ADDR_DATA2, value[95:64]);
+    reg_write(ADDR_DATA3, value[127:96]);
+  endtask
+
+  task automatic expect_staging(input logic [127:0] value, input string what);
+    reg_expect(ADDR_DATA0, value[31:0], {what, " DATA0"});
+    reg_expect(ADDR_DATA1, value[63:32], {what, " DATA1"});
+    reg_expect(ADDR_DATA2, value[95:64], {what, " DATA2"});
+    reg_expect(ADDR_DATA3, value[127:96], {what, " DATA3"});
+  endtask
+
+  task automatic write_word(input int word, input logic [127:0] value, input logic [1:0] code);
+    stage(value);
+    reg_write(ADDR_CMD, command(word, code));
+  endtask
+
+  // Read a word back with CMD 3 and compare it with its code word.
+  task automatic expect_word(input int word, input logic [127:0] value, input string what);
+    reg_write(ADDR_CMD, command(word, CMD_READ_RAW));
+    expect_staging(value, $sformatf("%s word %0d", what, word));
+  endtask
+
+  task automatic load_entries(input bit alternate);
+    int words;
+    words = 0;
+    phase($sformatf("load %0d table entries", entries_used()));
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (entry_used[i]) begin
+        logic [1:0] code;
+        code = (alternate && i[0]) ? CMD_WRITE_RAW : CMD_WRITE_ENCODED;
+        write_word(2 * i, table_image[2 * i], code);
+        write_word(2 * i + 1, table_image[2 * i + 1], code);
+        words += 2;
+      end
+    end
+    phase($sformatf("loaded %0d words", words));
+  endtask
+
+  task automatic set_table_valid(input bit valid);
+    reg_write(ADDR_CTRL, {31'b0, valid});
+    reg_expect(ADDR_CTRL, {31'b0, valid}, "CTRL after write");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    svc_rst_n = 1'b0;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (8) @(posedge svc_clk);
+        svc_rst_n <= 1'b1;
+      end
+    join
+    repeat (4) @(posedge svc_clk);
+    @(posedge clk);
+    checks_on = 1'b1;
+  endtask
+
+  task automatic flush_core();
+    conversion_t item;
+    flight_queue.delete();
+    result_open = 1'b0;
+    for (int i = 0; i < send_queue.size(); i++) begin
+      item = without_table(send_queue[i]);
+      send_queue[i] = item;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // latency figures
+
+  task automatic print_latency();
+    if (ready_ever_low) begin
+      $display("PHASE no latency figure: rsp_ready was held low in this run");
+      return;
+    end
+    if (worst_latency >= 0) begin
+      $display("PHASE worst latency %0d cycles at %s case %0d", worst_latency, case_file, worst_latency_case);
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    end
+    if (worst_recheck_latency >= 0) begin
+      $display("PHASE worst rechecked latency %0d cycles at %s case %0d", worst_recheck_latency, case_file,
+               worst_recheck_case);
+      $display("FIGURE recheck_latency_cycles %0d", worst_recheck_latency);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic test_file(input string name, input bit with_table_off);
+    read_cases(name, CASE_LIMIT);
+    reset_both();
+    if (with_table_off) begin
+      run_bench_cases(1'b0);
+      run_cases("TABLE_VALID 0", 1);
+      entry_used[ENTRY_BINARY_ONE] = 1'b1;
+      entry_used[ENTRY_DECIMAL_ONE] = 1'b1;
+    end
+    load_entries(1'b0);
+    set_table_valid(1'b1);
+    if (with_table_off) begin
+      run_bench_cases(1'b1);
+    end
+    gap_percent = 10;
+    run_cases("TABLE_VALID 1", 0);
+    print_latency();
+  endtask
+
+  task automatic test_full_table();
+    read_cases("full_table.hex", CASE_LIMIT);
+    foreach (entry_used[i]) begin
+      entry_used[i] = 1'b1;
+    end
+    reset_both();
+    load_entries(1'b1);
+    set_table_valid(1'b1);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after loading");
+    run_cases("full table", 0);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after the cases");
+    print_latency();
+  endtask
+
+  task automatic test_workload();
+    longint cycles;
+    real    per_conversion;
+    real    rate;
+    read_cases("workload.hex", CASE_LIMIT);
+    reset_both();
+    load_entries(1'b0);
+    set_table_valid(1'b1);
+    gap_percent = 0;
+    repeat (4) @(posedge clk);
+    first_accept_cycle = -1;
+    phase($sformatf("sustained workload: %0d cases back to back", case_count));
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    send_cases(0);
+    wait_idle("workload");
+    cycles = last_complete_cycle - first_accept_cycle + 1;
+    per_conversion = real'(cycles) / real'(case_count);
+    rate = 1000.0 / (per_conversion * clk_period);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE cycles_per_conversion %0.2f", per_conversion);
+    $display("FIGURE conversions_per_us %0.2f", rate);
+    print_latency();
+  endtask
+
+  task automatic test_backpressure();
+    read_cases("directed.hex", 400);
+    reset_both();
+    load_entries(1'b0);
+    set_table_valid(1'b1);
+    gap_percent = 20;
+    backpressure = 1'b1;
+    phase("random rsp_ready stretches");
+    send_cases(0);
+
+    // hold one waiting result for 100 cycles
+    wait_result("backpressure");
+    stall_cycles = 100;
+    phase("rsp_ready held low for 100 cycles");
+    while (stall_cycles > 0) begin
+      @(posedge clk);
+    end
+    wait_idle("backpressure");
+    backpressure = 1'b0;
+    phase("rsp_ready high again");
+    send_cases(0);
+    wait_idle("after backpressure");
+    print_latency();
+  endtask
+
+  task automatic test_ecc();
+    int          chosen [4];
+    int          found;
+    int          bad_word [4];
+    bit          uncorrectable [4];
+    logic [127:0] stored [4];
+    int          corrected_count;
+    int          uncorrectable_count;
+    int          last_word;
+    int          bit_a;
+    int          bit_b;
+    conversion_t item;
+
+    read_cases("ecc.hex", CASE_LIMIT);
+    chosen = '{-1, -1, -1, -1};
+    found = 0;
+    for (int i = 0; i < case_count && found < 4; i++) begin
+      item = case_item(i);
+      if (item.uses_table) begin
+        bit seen;
+        seen = 1'b0;
+        for (int c = 0; c < found; c++) begin
+          if (chosen[c] == int'(item.entry)) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          chosen[found] = int'(item.entry);
+          found++;
+        end
+      end
+    end
+    if (found < 4 || entries_used() < 5) begin
+      fatal($sformatf("ecc.hex uses %0d entries; five are needed", entries_used()));
+    end
+
+    // corrupt one word of four entries
+    bit_a = $urandom_range(119);
+    bit_b = (bit_a + 1 + $urandom_range(117)) % 120;
+    bad_word[0] = 2 * chosen[0];
+    stored[0] = table_image[bad_word[0]] ^ (128'b1 << bit_a);
+    uncorrectable[0] = 1'b0;
+    bad_word[1] = 2 * chosen[1] + 1;
+    stored[1] = table_image[bad_word[1]] ^ (128'b1 << (120 + $urandom_range(7)));
+    uncorrectable[1] = 1'b0;
+    bad_word[2] = 2 * chosen[2];
+    stored[2] = table_image[bad_word[2]] ^ (128'b1 << bit_a) ^ (128'b1 << bit_b);
+    uncorrectable[2] = 1'b1;
+    bad_word[3] = 2 * chosen[3] + 1;
+    stored[3] = table_image[bad_word[3]] ^ (128'b1 << bit_b) ^ (128'b1 << (120 + $urandom_range(7)));
+    uncorrectable[3] = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      $display("PHASE entry %0d word %0d stored as %032h (%s)", chosen[c], bad_word[c], stored[c],
+               uncorrectable[c] ? "double error" : "single error");
+    end
+
+    // load with CMD 2 for the bad words
+    reset_both();
+    phase($sformatf("load %0d table entries", entries_used()));
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (entry_used[i]) begin
+        for (int w = 2 * i; w <= 2 * i + 1; w++) begin
+          logic [127:0] value;
+          logic [1:0]   code;
+          value = table_image[w];
+          code = CMD_WRITE_ENCODED;
+          for (int c = 0; c < 4; c++) begin
+            if (bad_word[c] == w) begin
+              value = stored[c];
+              code = CMD_WRITE_RAW;
+            end
+          end
+          write_word(w, value, code);
+        end
+      end
+    end
+
+    // read the words back raw
+    phase("read back with CMD 3");
+    for (int c = 0; c < 4; c++) begin
+      expect_word(bad_word[c], stored[c], "raw");
+      expect_word(bad_word[c] ^ 1, table_image[bad_word[c] ^ 1], "encoded");
+    end
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after CMD 3 reads");
+    set_table_valid(1'b1);
+
+    // convert entry by entry, then all in file order
+    corrected_count = 0;
+    uncorrectable_count = 0;
+    last_word = 0;
+    for (int group = 0; group <= 5; group++) begin
+      int sent;
+      sent = 0;
+      for (int i = 0; i < case_count; i++) begin
+        int hit;
+        item = case_item(i);
+        hit = -1;
+        for (int c = 0; c < 4; c++) begin
+          if (item.uses_table && int'(item.entry) == chosen[c]) begin
+            hit = c;
+          end
+        end
+        if (group < 4 && hit != group) begin
+          continue;
+        end
+        if (group == 4 && hit >= 0) begin
+          continue;
+        end
+        if (hit >= 0) begin
+          last_word = bad_word[hit];
+          if (uncorrectable[hit]) begin
+            item.result = default_nan(item.dir);
+            item.flags = 4'b0000;
+            item.table_err = 1'b1;
+            uncorrectable_count++;
+          end else begin
+            corrected_count++;
+          end
+        end
+        send(item);
+        sent++;
+      end
+      phase($sformatf("ecc group %0d: %0d cases", group, sent));
+      wait_idle("ecc cases");
+      reg_expect(ADDR_ERRORS, errors_value((corrected_count > 255) ? 255 : corrected_count,
+                                           (uncorrectable_count > 255) ? 255 : uncorrectable_count, last_word),
+                 $sformatf("ERRORS after ecc group %0d", group));
+    end
+    print_latency();
+  endtask
+
+  task automatic test_regmap();
+    logic [31:0]  data;
+    logic [127:0] words [10];
+    int           indices [10];
+    logic [127:0] other;
+    logic [15:0]  unmapped [8];
+
+    reset_both();
+
+    // values after reset
+    phase("registers after reset");
+    reg_expect(ADDR_ID, {16'b0, 8'(SLICE_BITS), 8'(REVISION)}, "ID");
+    expect_status(32'h0, "after reset");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after reset");
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after reset");
+
+    // read-only registers ignore writes
+    phase("read-only registers");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, {16'b0, 8'(SLICE_BITS), 8'(REVISION)}, "ID after write");
+    expect_status(32'h0, "after write");
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after write");
+
+    // CTRL keeps bit 0 only
+    phase("CTRL");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after writing ones");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after writing bit 0 low");
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after writing 1");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after writing 0");
+
+    // staging registers
+    phase("DATA0 to DATA3");
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      logic [127:0] value;
+      case (pattern)
+        0: value = '1;
+        1: value = '0;
+        2: value = {4{32'hA5A5_5A5A}};
+        default: value = {$urandom, $urandom, $urandom, $urandom};
+      endcase
+      stage(value);
+      expect_staging(value, $sformatf("staging pattern %0d", pattern));
+    end
+    for (int r = 0; r < 4; r++) begin
+      logic [127:0] value;
+      value = '0;
+      value[32 * r +: 32] = 32'hFFFF_FFFF;
+      stage(value);
+      expect_staging(value, $sformatf("staging register %0d alone", r));
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    phase("unmapped addresses");
+    unmapped[0] = 16'h0010;
+    unmapped[1] = 16'h0028;
+    unmapped[2] = 16'h003C;
+    unmapped[3] = 16'h0100;
+    unmapped[4] = 16'h1014;
+    unmapped[5] = 16'h4008;
+    unmapped[6] = 16'h8024;
+    unmapped[7] = 16'hFFFC;
+    other = {$urandom, $urandom, $urandom, $urandom};
+    stage(other);
+    for (int u = 0; u < 8; u++) begin
+      reg_write(unmapped[u], 32'hFFFF_FFFF);
+      reg_expect(unmapped[u], 32'h0, "unmapped address");
+    end
+    expect_staging(other, "staging after unmapped writes");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after unmapped writes");
+    reg_expect(ADDR_ID, {16'b0, 8'(SLICE_BITS), 8'(REVISION)}, "ID after unmapped writes");
+
+    // CMD 1 then CMD 3 across every SRAM
+    phase("CMD 1 and CMD 3 in every SRAM");
+    indices = '{0, 255, 256, 511, 512, 767, 768, 1023, 1024, 1279};
+    for (int n = 0; n < 10; n++) begin
+      logic [119:0] data_bits;
+      data_bits = 120'({$urandom, $urandom, $urandom, $urandom});
+      if (n == 0) begin
+        data_bits = '1;
+      end else if (n == 1) begin
+        data_bits = 120'b1 << $urandom_range(119);
+      end
+      words[n] = codeword(data_bits);
+      write_word(indices[n], {~words[n][127:120], data_bits}, CMD_WRITE_ENCODED);
+    end
+    for (int n = 0; n < 10; n++) begin
+      stage({$urandom, $urandom, $urandom, $urandom});
+      expect_word(indices[n], words[n], "CMD 1");
+    end
+
+    // CMD with index above 1279 or command 0
+    phase("ignored commands");
+    other = {$urandom, $urandom, $urandom, $urandom};
+    stage(other);
+    reg_write(ADDR_CMD, command(1280, CMD_WRITE_ENCODED));
+    reg_write(ADDR_CMD, command(1535, CMD_WRITE_RAW));
+    reg_write(ADDR_CMD, command(1792, CMD_WRITE_ENCODED));
+    reg_write(ADDR_CMD, command(2047, CMD_WRITE_RAW));
+    reg_write(ADDR_CMD, command(0, 2'd0));
+    reg_write(ADDR_CMD, command(1024, 2'd0));
+    reg_write(ADDR_CMD, command(1280, CMD_READ_RAW));
+    reg_write(ADDR_CMD, {5'b11111, 11'd256, 14'h3FFF, 2'd0});
+    expect_staging(other, "staging after ignored commands");
+    for (int n = 0; n < 10; n++) begin
+      expect_word(indices[n], words[n], "after ignored commands");
+    end
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after CMD 3 reads");
+    expect_status(32'h0, "when idle");
+  endtask
+
+  // A result waits, a conversion runs and a core-register access is in flight when rst_n falls.
+  task automatic test_core_reset();
+    int          entry;
+    int          entry_hits;
+    logic [31:0] data;
+    logic [31:0] counted;
+    logic [127:0] bad_value;
+    int          waited;
+    longint      release_cycle;
+    conversion_t item;
+
+    read_cases("random_b2d.hex", 96);
+    entry = -1;
+    entry_hits = 0;
+    for (int i = 0; i < case_count; i++) begin
+      item = case_item(i);
+      if (item.uses_table && entry < 0) begin
+        entry = int'(item.entry);
+      end
+      if (item.uses_table && int'(item.entry) == entry) begin
+        entry_hits++;
+      end
+    end
+    if (entry < 0) begin
+      fatal("random_b2d.hex has no case that uses the table");
+    end
+    reset_both();
+
+    // load with one corrected word, so ERRORS count
+    bad_value = table_image[2 * entry] ^ (128'b1 << $urandom_range(119));
+    phase($sformatf("load %0d entries, word %0d with a single error", entries_used(), 2 * entry));
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (entry_used[i]) begin
+        if (i == entry) begin
+          write_word(2 * i, bad_value, CMD_WRITE_RAW);
+        end else begin
+          write_word(2 * i, table_image[2 * i], CMD_WRITE_ENCODED);
+        end
+        write_word(2 * i + 1, table_image[2 * i + 1], CMD_WRITE_ENCODED);
+      end
+    end
+    set_table_valid(1'b1);
+    run_cases("before the reset", 0);
+    counted = errors_value((entry_hits > 255) ? 255 : entry_hits, 0, 2 * entry);
+    reg_expect(ADDR_ERRORS, counted, "ERRORS before the reset");
+
+    // first reset in mid-traffic
+    phase("rst_n in mid-traffic: result waiting, conversion running, CTRL access in flight");
+    rsp_hold = 1'b1;
+    send(case_item(0));
+    send(case_item(1 % case_count));
+    send(case_item(2 % case_count));
+    wait_result("mid-traffic reset");
+    waited = 0;
+    while (accepted_count < completed_count + 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (accepted_count < completed_count + 2) begin
+      $display("PHASE the second request was not taken while a result waited");
+    end
+    repeat (3) @(posedge clk);
+    fork
+      begin
+        reg_start(1'b0, ADDR_ERRORS, 32'h0);
+        reg_finish(data);
+      end
+      begin
+        @(posedge svc_clk);
+        @(posedge clk);
+        rst_n <= 1'b0;
+        repeat (12) @(posedge clk);
+        if (!core_entered) begin
+          report_error("the core did not show entering reset");
+        end
+        rst_n <= 1'b1;
+        release_cycle = cycle;
+        release_accept_cycle = -1;
+        flush_core();
+        rsp_hold = 1'b0;
+      end
+    join
+    if (data !== counted && data !== 32'h0) begin
+      report_error($sformatf("ERRORS read across the reset gave 0x%08h, expected 0x%08h or 0", data, counted));
+    end
+    $display("PHASE ERRORS read across the reset gave 0x%08h", data);
+    wait_idle("request held across the reset");
+    $display("PHASE request held across the reset taken %0d cycles after rst_n rose",
+             release_accept_cycle - release_cycle);
+
+    // state after the reset
+    phase("state after the reset");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after rst_n");
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after rst_n");
+    run_bench_cases(1'b0);
+    run_cases("TABLE_VALID cleared by rst_n", 1);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after table errors");
+    set_table_valid(1'b1);
+    run_cases("table kept through rst_n", 0);
+    reg_expect(ADDR_ERRORS, errors_value((entry_hits > 255) ? 255 : entry_hits, 0, 2 * entry),
+               "ERRORS counted again");
+
+    // second reset: STATUS, an access held through it, a request in the first cycle after it
+    phase("rst_n with STATUS read and a held CTRL read");
+    send(case_item(3 % case_count));
+    waited = 0;
+    while (accepted_count != completed_count + 1 && waited < IDLE_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (8) @(posedge clk);
+    expect_status(32'h1, "during core reset");
+    reg_start(1'b0, ADDR_CTRL, 32'h0);
+    repeat (24) begin
+      @(posedge svc_clk);
+      if (reg_ack !== 1'b0) begin
+        report_error("reg_ack rose for a core register while the core was in reset");
+      end
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+    release_cycle = cycle;
+    release_accept_cycle = -1;
+    flush_core();
+    item = case_item(4 % case_count);
+    send(without_table(item));
+    reg_finish(data);
+    if (data !== 32'h0) begin
+      report_error($sformatf("CTRL read held through rst_n gave 0x%08h, expected 0", data));
+    end
+    wait_idle("request after the reset");
+    $display("PHASE request of the first cycle after rst_n taken %0d cycles after it rose",
+             release_accept_cycle - release_cycle);
+    waited = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      waited++;
+    end while (data[0] !== 1'b0 && waited < 20);
+    expect_status(32'h0, "after rst_n rose");
+    set_table_valid(1'b1);
+    run_cases("after the second reset", 0);
+  endtask
+
+  // Conversions run on while svc_rst_n falls during a held CMD 1.
+  task automatic test_svc_reset();
+    int          trial_entry [4];
+    int          trials;
+    int          held;
+    logic [31:0] data;
+    conversion_t item;
+    bit          background [CASE_LIMIT];
+
+    svc_period = 5.0;
+    read_cases("random_d2b.hex", 96);
+    entry_used[0] = 1'b1;
+    trial_entry = '{-1, -1, -1, -1};
+    trials = 0;
+    for (int i = 0; i < case_count && trials < 4; i++) begin
+      item = case_item(i);
+      if (item.uses_table && item.entry > 1) begin
+        bit seen;
+        seen = 1'b0;
+        for (int t = 0; t < trials; t++) begin
+          if (trial_entry[t] == int'(item.entry)) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          trial_entry[trials] = int'(item.entry);
+          trials++;
+        end
+      end
+    end
+    if (trials < 2) begin
+      fatal("random_d2b.hex uses fewer than two entries above 1");
+    end
+    for (int i = 0; i < case_count; i++) begin
+      item = case_item(i);
+      background[i] = 1'b1;
+      for (int t = 0; t < trials; t++) begin
+        if (item.uses_table && int'(item.entry) == trial_entry[t]) begin
+          background[i] = 1'b0;
+        end
+      end
+    end
+    reset_both();
+
+    // load all but the high words of the trial entries
+    phase($sformatf("load %0d entries without %0d high words", entries_used(), trials));
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (entry_used[i]) begin
+        bit trial;
+        trial = 1'b0;
+        for (int t = 0; t < trials; t++) begin
+          if (trial_entry[t] == i) begin
+            trial = 1'b1;
+          end
+        end
+        if (!trial) begin
+          write_word(2 * i, table_image[2 * i], CMD_WRITE_ENCODED);
+        end
+        write_word(2 * i + 1, table_image[2 * i + 1], CMD_WRITE_ENCODED);
+      end
+    end
+    set_table_valid(1'b1);
+
+    // keep conversions running through the trials
+    gap_percent = 30;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < case_count; i++) begin
+        if (background[i]) begin
+          send(case_item(i));
+        end
+      end
+    end
+
+    // hold CMD 1 on reg_req through svc_rst_n, raised in the reset first and then ever earlier before it
+    held = 0;
+    for (int t = 0; t < trials; t++) begin
+      int  word;
+      int  delay;
+      bit  acknowledged;
+      word = 2 * trial_entry[t];
+      delay = (t == 0) ? -1 : (t == 1) ? 1 : (t == 2) ? 3 : 6;
+      phase($sformatf("trial %0d: CMD 1 to word %0d, svc_rst_n %0d svc_clk cycles after reg_req", t, word,
+                      delay));
+      stage(table_image[word]);
+      acknowledged = 1'b0;
+      if (delay < 0) begin
+        @(posedge svc_clk);
+        svc_rst_n <= 1'b0;
+        repeat (2) @(posedge svc_clk);
+        reg_start(1'b1, ADDR_CMD, command(word, CMD_WRITE_ENCODED));
+        repeat (4) @(posedge svc_clk);
+      end else begin
+        reg_start(1'b1, ADDR_CMD, command(word, CMD_WRITE_ENCODED));
+        repeat (delay) begin
+          @(posedge svc_clk);
+          if (reg_ack === 1'b1) begin
+            acknowledged = 1'b1;
+          end
+        end
+        svc_rst_n <= 1'b0;
+        repeat (6) @(posedge svc_clk);
+      end
+      svc_rst_n <= 1'b1;
+      if (!acknowledged) begin
+        held++;
+      end
+      reg_finish(data);
+      expect_staging(table_image[word], "staging kept through svc_rst_n");
+      expect_word(word, table_image[word], "written through svc_rst_n");
+      expect_word(word + 1, table_image[word + 1], "neighbour");
+      if (entry_used[trial_entry[t] - 1]) begin
+        expect_word(word - 1, table_image[word - 1], "neighbour");
+      end
+      expect_word(0, table_image[0], "word 0");
+    end
+    if (held == 0) begin
+      report_error("no trial held its access through svc_rst_n");
+    end
+    phase($sformatf("%0d of %0d trials held the access through the reset", held, trials));
+
+    // an access in the first cycle after the reset ends
+    phase("accesses in the first cycle after svc_rst_n");
+    @(posedge svc_clk);
+    svc_rst_n <= 1'b0;
+    repeat (5) @(posedge svc_clk);
+    svc_rst_n <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= ADDR_CTRL;
+    reg_req <= 1'b1;
+    reg_finish(data);
+    if (data !== 32'h1) begin
+      report_error($sformatf("CTRL read first after svc_rst_n gave 0x%08h, expected 1", data));
+    end
+    stage(128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210);
+    @(posedge svc_clk);
+    svc_rst_n <= 1'b0;
+    repeat (5) @(posedge svc_clk);
+    svc_rst_n <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= ADDR_DATA2;
+    reg_req <= 1'b1;
+    reg_finish(data);
+    if (data !== 32'h89AB_CDEF) begin
+      report_error($sformatf("DATA2 read first after svc_rst_n gave 0x%08h, expected 0x89ABCDEF", data));
+    end
+    @(posedge svc_clk);
+    svc_rst_n <= 1'b0;
+    repeat (5) @(posedge svc_clk);
+    svc_rst_n <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= ADDR_DATA0;
+    reg_wdata <= 32'h5A5A_0F0F;
+    reg_req <= 1'b1;
+    reg_finish(data);
+    reg_expect(ADDR_DATA0, 32'h5A5A_0F0F, "DATA0 written first after svc_rst_n");
+    expect_status(32'h0, "after svc_rst_n");
+
+    // the conversions and the table
+    wait_idle("conversions through svc_rst_n");
+    phase($sformatf("%0d results taken while svc_rst_n was low", completed_in_svc_reset));
+    if (completed_in_svc_reset == 0) begin
+      report_error("no conversion completed while svc_rst_n was low");
+    end
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after svc_rst_n");
+    gap_percent = 0;
+    run_cases("every case after the trials", 0);
+    print_latency();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.176;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (test_name == "workload") begin
+      svc_period = 5.0;
+    end
+    if (test_name == "svc_reset") begin
+      svc_period = 5.0;
+    end
+    foreach (entry_used[i]) begin
+      entry_used[i] = 1'b0;
+    end
+    build_hsiao();
+    $display("PHASE test %s, clk %0.3f ns, svc_clk %0.3f ns, seed %0d", test_name, clk_period, svc_period, seed);
+    read_table();
+    clocks_on = 1'b1;
+
+    case (test_name)
+      "specials": begin
+        start_watchdog(2.0e6);
+        test_file("specials.hex", 1'b1);
+      end
+      "directed": begin
+        start_watchdog(4.0e6);
+        test_file("directed.hex", 1'b1);
+      end
+      "random_b2d": begin
+        start_watchdog(4.0e6);
+        test_file("random_b2d.hex", 1'b0);
+      end
+      "random_d2b": begin
+        start_watchdog(4.0e6);
+        test_file("random_d2b.hex", 1'b0);
+      end
+      "recheck": begin
+        start_watchdog(4.0e6);
+        test_file("recheck.hex", 1'b0);
+      end
+      "full_table": begin
+        start_watchdog(6.0e6);
+        test_full_table();
+      end
+      "workload": begin
+        start_watchdog(6.0e6);
+        test_workload();
+      end
+      "ecc": begin
+        start_watchdog(4.0e6);
+        test_ecc();
+      end
+      "regmap": begin
+        start_watchdog(1.0e6);
+        test_regmap();
+      end
+      "core_reset": begin
+        start_watchdog(4.0e6);
+        test_core_reset();
+      end
+      "svc_reset": begin
+        start_watchdog(4.0e6);
+        test_svc_reset();
+      end
+      "backpressure": begin
+        start_watchdog(4.0e6);
+        test_backpressure();
+      end
+      default: begin
+        fatal($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
