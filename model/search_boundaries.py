@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 # Rounding-boundary search
 
+import argparse
+import multiprocessing
 import sys
+import time
 from fractions import Fraction
 
 import rcu_model as model
+import table
 
-R6_BINARY = 0x4948B9B833FE82AE45C899D2ADA4A982
-R6_DECIMAL_COEFFICIENTS = (4479568354266396385236129338774721, 8959136708532792770472258677549442)
-R6_DECIMAL_EXPONENT = -682
+NEAR_MIDPOINT_BINARY = 0x4948B9B833FE82AE45C899D2ADA4A982
+NEAR_MIDPOINT_COEFFICIENTS = (4479568354266396385236129338774721, 8959136708532792770472258677549442)
+NEAR_MIDPOINT_EXPONENT = -682
 
 
 # modular search
@@ -57,6 +61,8 @@ def first_hit(a, m, start, stop, low, high):
 
 def all_hits(a, m, start, stop, low, high, limit=None):
     hits = []
+    if low > high:
+        return hits
     while start <= stop:
         x = first_hit(a, m, start, stop, low, high)
         if x is None:
@@ -72,7 +78,6 @@ def all_hits(a, m, start, stop, low, high, limit=None):
 
 def entry_errors():
     """Relative truncation error of every entry: 1 - T_k * 2^s / 10^(16k)."""
-    import table
     errors = {}
     for k in range(model.TABLE_K_MIN, model.TABLE_K_MAX + 1):
         exact = Fraction(10) ** (16 * k)
@@ -116,12 +121,15 @@ def decimal_ranges(power):
 
 # search
 
+# The product with a truncated entry lies below the exact value by at most the value times the
+# entry's relative error. A value above a boundary by less than that would round on the wrong
+# side, and with a residual power of five of 5^50 or more it cannot be told from one on the boundary.
 RESIDUAL_POWER_LIMIT = 50
 REPORT_FACTOR = 16
 ERRORS = {}
 
 
-def search_ranges(direction, exponent):
+def search_ranges(direction, exponent, absolute_bits=None, power_limit=RESIDUAL_POWER_LIMIT):
     """Search one exponent; return (ranges searched, exact hits, candidates above, candidates below)."""
     if not ERRORS:
         ERRORS.update(entry_errors())
@@ -132,32 +140,37 @@ def search_ranges(direction, exponent):
         ranges = decimal_ranges(exponent)
         k = exponent // 16
     error = ERRORS[k]
+    bound = None if absolute_bits is None else Fraction(1, 1 << absolute_bits)
     searched = 0
     exact_hits = []
     candidates = []
     below = []
     for start, stop, ratio, power in ranges:
-        if abs(power) < RESIDUAL_POWER_LIMIT:
+        if abs(power) < power_limit:
             continue
         searched += 1
         numerator, denominator = ratio.numerator, ratio.denominator
 
-        # Find operands exactly on a boundary, which are the multiples of the denominator
+        # Find operands exactly on a boundary, which are the multiples of the denominator. Only a
+        # division by the power of five needs the residual, because a product by it stays on the
+        # binary grid and its exactness follows from the power of two.
         hit = -(-start // denominator) * denominator
-        if hit <= stop:
+        dividing = (power > 0) == (direction == model.DIR_BIN_TO_DEC)
+        if hit <= stop and dividing:
             exact_hits.append((direction, exponent, hit))
 
         # Find operands within a multiple of the largest error above and below a boundary
-        largest = stop * ratio / 2 * error * REPORT_FACTOR
+        largest = (stop * ratio / 2 * error if bound is None else bound) * REPORT_FACTOR
         window = min(denominator - 1, -(-(2 * denominator * largest.numerator) // largest.denominator))
+        # Skip exact entries (k = 0 to 6), whose products carry no error
         if window == 0:
             continue
         for x in all_hits(numerator, denominator, start, stop, 1, window):
             distance = Fraction((numerator * x) % denominator, 2 * denominator)
-            candidates.append((direction, exponent, x, power, distance, x * ratio / 2 * error))
+            candidates.append((direction, exponent, x, power, distance, bound or x * ratio / 2 * error))
         for x in all_hits(numerator, denominator, start, stop, denominator - window, denominator - 1):
             distance = Fraction(denominator - (numerator * x) % denominator, 2 * denominator)
-            below.append((direction, exponent, x, power, distance, x * ratio / 2 * error))
+            below.append((direction, exponent, x, power, distance, bound or x * ratio / 2 * error))
     return searched, exact_hits, candidates, below
 
 
@@ -181,19 +194,23 @@ def describe(candidate):
 
 
 def main():
-    import argparse
-    import multiprocessing
-    import time
     parser = argparse.ArgumentParser(description="Search for operands just above a rounding boundary.")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--step", type=int, default=1, help="search every step-th exponent (1 is the full search)")
     parser.add_argument("--list", type=int, default=12, help="closest operands to print on each side")
+    parser.add_argument("--power-limit", type=int, default=RESIDUAL_POWER_LIMIT,
+                        help="smallest power of five searched (the residual settles the smaller ones)")
+    parser.add_argument("--absolute-bits", type=int,
+                        help="use an error of 2^-N units of the result instead of the table's truncation")
     arguments = parser.parse_args()
 
-    tasks = [(model.DIR_BIN_TO_DEC, e2) for e2 in range(-16494, model.BIN_EMAX + 1, arguments.step)]
-    tasks += [(model.DIR_DEC_TO_BIN, power) for power in range(-4999, 4900, arguments.step)]
-    print("search: %d exponents, residual power limit 5^%d, %d jobs"
-          % (len(tasks), RESIDUAL_POWER_LIMIT, arguments.jobs), flush=True)
+    bits = arguments.absolute_bits
+    limit = arguments.power_limit
+    tasks = [(model.DIR_BIN_TO_DEC, e2, bits, limit) for e2 in range(-16494, model.BIN_EMAX + 1, arguments.step)]
+    tasks += [(model.DIR_DEC_TO_BIN, power, bits, limit) for power in range(-4999, 4900, arguments.step)]
+    print("search: %d exponents, residual power limit 5^%d, error %s, %d jobs"
+          % (len(tasks), limit, "table truncation" if bits is None else "2^-%d units" % bits,
+             arguments.jobs), flush=True)
 
     searched = 0
     exact_hits = []
@@ -225,14 +242,17 @@ def main():
 
     # Expect the known operands below a midpoint among the findings
     known = {operand_of(c[0], c[1], c[2]) for c in below}
-    expected = {R6_BINARY} | {model.pack_decimal(0, c, R6_DECIMAL_EXPONENT) for c in R6_DECIMAL_COEFFICIENTS}
+    expected = {NEAR_MIDPOINT_BINARY}
+    expected |= {model.pack_decimal(0, c, NEAR_MIDPOINT_EXPONENT) for c in NEAR_MIDPOINT_COEFFICIENTS}
     if arguments.step != 1:
         print("search: partial search (step %d), no conclusion" % arguments.step)
         return 1
     missing = expected - known
+    if bits is not None and Fraction(REPORT_FACTOR, 1 << bits) < Fraction(376, 10 ** 41):
+        missing = set()
     failures = [c for c in above if c[4] <= c[5]]
     print("search: %d known operands below a midpoint missing from the findings" % len(missing))
-    print("search: %d operands above a boundary by no more than the truncation error" % len(failures))
+    print("search: %d operands above a boundary by no more than the error" % len(failures))
     return 1 if failures or exact_hits or missing else 0
 
 

@@ -141,11 +141,14 @@ def check_rules():
           model.convert(1, model.pack_decimal(1, 0, 0), 6) == (model.BIN_DEFAULT_NAN, model.FLAG_INVALID, 0))
     check("signaling NaN", model.convert(0, 0x7FFF0000000000000000000000000001, 0)
           == (model.DEC_DEFAULT_NAN, model.FLAG_INVALID, 0))
-    check("decimal signaling NaN", model.convert(1, 0x7E << 120, 1) == (model.BIN_DEFAULT_NAN, model.FLAG_INVALID, 0))
-    check("zero without table", model.convert(0, 1 << 127, 0, table_valid=False) == (0xA2080000000000000000000000000000, 0, 0))
+    check("decimal signaling NaN",
+          model.convert(1, 0x7E << 120, 1) == (model.BIN_DEFAULT_NAN, model.FLAG_INVALID, 0))
+    check("zero without table",
+          model.convert(0, 1 << 127, 0, table_valid=False) == (0xA2080000000000000000000000000000, 0, 0))
     check("table not valid", model.convert(0, one, 0, table_valid=False) == (model.DEC_DEFAULT_NAN, 0, 1))
     huge = model.pack_decimal(0, 1, 6000)
-    check("estimator overflow needs table valid", model.convert(1, huge, 0, table_valid=False) == (model.BIN_DEFAULT_NAN, 0, 1))
+    check("estimator overflow needs table valid",
+          model.convert(1, huge, 0, table_valid=False) == (model.BIN_DEFAULT_NAN, 0, 1))
     every_word = frozenset(range(1280))
     check("estimator overflow reads no word", model.convert(1, huge, 0, bad_words=every_word)
           == (model.BIN_INFINITY, model.FLAG_OVERFLOW | model.FLAG_INEXACT, 0))
@@ -312,8 +315,8 @@ def check_conversions():
                   "model %s decimal module %s" % (got, expected_decimal(operand, rnd)))
             check("canonical result", model.pack_decimal(sign, coefficient, q) == result)
         else:
-            check("decimal to binary %032x rnd %d" % (operand, rnd), check_binary_result(operand, rnd, result, flags),
-                  "result %032x flags %x" % (result, flags))
+            check("decimal to binary %032x rnd %d" % (operand, rnd),
+                  check_binary_result(operand, rnd, result, flags), "result %032x flags %x" % (result, flags))
 
         # Entry scale puts the value in [10^32, 10^34)
         if direction == 0:
@@ -336,6 +339,15 @@ def check_case_files():
         check("%s header" % name, lines[0] == cases.HEADER)
         check("%s terminator" % name, lines[-1] == cases.TERMINATOR)
         check("%s length" % name, len(lines) < cases.MAX_FILE_LINES)
+        # Take the rechecks bit from the datapath mirror unless the header says it is 0
+        marked = cases.NO_MARKS_HEADER not in lines
+        rechecks = lambda *request: False
+        if marked:
+            try:
+                rechecks = cases.load_recheck_function(True)
+            except SystemExit as error:
+                check("%s rechecks bits" % name, False, str(error))
+                continue
         entries = set()
         bad = 0
         for line in lines[1:-1]:
@@ -347,8 +359,9 @@ def check_case_files():
             operand, result = (word >> 128) & ((1 << 128) - 1), word & ((1 << 128) - 1)
             expected = model.convert(direction, operand, rnd)
             uses = model.uses_table(direction, operand, rnd)
-            good = (len(line) == 72 and expected == (result, flags, 0) and marks & 1 == int(uses)
-                    and marks & 0xC == 0 and (index == model.entry_index(direction, operand) if uses else index == 0))
+            recheck_bit = int(uses and rechecks(direction, operand, rnd))
+            good = (len(line) == 72 and expected == (result, flags, 0) and marks == (recheck_bit << 1) | int(uses)
+                    and (index == model.entry_index(direction, operand) if uses else index == 0))
             if not good:
                 bad += 1
                 print("  %s: %s" % (name, line))
