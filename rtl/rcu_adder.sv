@@ -20,11 +20,11 @@ module rcu_adder #(
   assign generate_bits[0] = {first & second, carry_in};
   assign propagate_bits[0] = {first ^ second, 1'b0};
 
-  // Combine groups in a Sklansky tree
+  // Combine groups in a Kogge-Stone tree
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     for (genvar i = 0; i <= WIDTH; i++) begin : g_position
-      if (((i >> l) & 1) == 1) begin : g_combine
-        localparam int LOWER = ((i >> l) << l) - 1;
+      if (i >= (1 << l)) begin : g_combine
+        localparam int LOWER = i - (1 << l);
 
         assign generate_bits[l+1][i] = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][LOWER]);
         assign propagate_bits[l+1][i] = propagate_bits[l][i] & propagate_bits[l][LOWER];

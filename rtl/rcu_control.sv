@@ -332,7 +332,12 @@ module rcu_control
       CLASSIFY: begin
         estimate_advance = 1'b1;
         load_operand = ~dir_q;
-        state_next = early ? DELIVER : ESTIMATE;
+        if (early) begin
+          state_next = DELIVER;
+        end
+        else begin
+          state_next = ESTIMATE;
+        end
       end
 
       // The estimator decides certain overflow and underflow without a table read
@@ -419,7 +424,12 @@ module rcu_control
             default: begin
               locate = dir_q;
               extract = ~dir_q;
-              state_next = dir_q ? ROUND_EXTRACT : ROUND_SCALE;
+              if (dir_q) begin
+                state_next = ROUND_EXTRACT;
+              end
+              else begin
+                state_next = ROUND_SCALE;
+              end
             end
           endcase
         end

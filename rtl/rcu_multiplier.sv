@@ -41,7 +41,7 @@ module rcu_multiplier
   logic [W-1:0]         retired_sum_q;
   logic [W-1:0]         retired_carry_q;
   logic                 low_carry_q;
-  logic [LOW_BITS-1:0]  low_q;
+  logic [LOW_BITS-W-1:0] low_q;
   logic [129:0]         multiplicand_wide;
   logic [TREE_BITS-1:0] early_first;
   logic [TREE_BITS-1:0] early_second;
@@ -89,8 +89,9 @@ module rcu_multiplier
     assign selected = ({129{single_q[i]}} & multiplicand_wide[129:1]) | ({129{double_q[i]}} & multiplicand_wide[128:0]);
 
     // Replace the sign extension by a leading one and the inverted sign.
-    // The ones of all rows and the bias of the accumulator sum to zero
-    // above the tree, so every row stays non-negative.
+    // Together with the 2^129 bias held in the accumulator rows, the
+    // leading ones make up every sign extension, so all rows stay
+    // non-negative and the biased sum always fits the tree.
     assign partial = {1'b1, ~negative_q[i], selected ^ {129{negative_q[i]}}};
 
     // Place the row and the increment of the row below
@@ -159,14 +160,14 @@ module rcu_multiplier
       retired_sum_q <= tree_sum[W-1:0];
       retired_carry_q <= tree_carry[W-1:0];
       low_carry_q <= retired_carry;
-      low_q <= {retired_slice, low_q[LOW_BITS-1:W]};
+      low_q <= {retired_slice, low_q[LOW_BITS-W-1:W]};
     end
   end
 
   assign sum_row = sum_q;
   assign carry_row = carry_q;
   assign low_carry = retired_carry;
-  assign low_bits = {retired_slice, low_q[LOW_BITS-1:W]};
+  assign low_bits = {retired_slice, low_q};
 
   // Never load and pass together
   assert property (@(posedge clk) !(load && pass));
