@@ -7,6 +7,7 @@
     "rtl/rcu_cdc_handshake.sv",
     "rtl/rcu_clock_gate.sv",
     "rtl/rcu_compressor_tree.sv",
+    "rtl/rcu_constant_multiplier.sv",
     "rtl/rcu_control.sv",
     "rtl/rcu_dpd_declet_decode.sv",
     "rtl/rcu_dpd_declet_encode.sv",
