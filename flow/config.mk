@@ -8,8 +8,7 @@ export DESIGN_NAME = talsi_rcu
 export DESIGN_NICKNAME = talsi_rcu
 
 # design
-RTL_DIR ?= $(TALSI_ROOT)/rtl
-export VERILOG_FILES = $(RTL_DIR)/rcu_pkg.sv $(filter-out $(RTL_DIR)/rcu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export VERILOG_FILES = $(TALSI_ROOT)/rtl/rcu_pkg.sv $(filter-out %/rcu_pkg.sv,$(sort $(wildcard $(TALSI_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(TALSI_ROOT)/constraints/func.sdc
 export FUNC_SDC = $(TALSI_ROOT)/constraints/func.sdc
 export SCAN_EN_FREE = 1
@@ -18,8 +17,9 @@ export SCAN_EN_FREE = 1
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Vt: LVT gives the flops and clock buffers. SLVT is barred by DONT_USE_CELLS
-# on make's command line, because the platform overwrites that variable.
+# Vt: LVT gives the flops and clock buffers, and repair may take SLVT.
+# Synthesis bars SLVT through DONT_USE_CELLS on make's command line, because
+# the platform overwrites that variable.
 export ASAP7_USE_VT = LVT SLVT
 
 # corners: synthesis at SS, repair at SS and FF
@@ -45,6 +45,7 @@ export CORE_MARGIN = 2
 # tap or end cap.
 export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 5 2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/footprint.tcl
 export PIN_LIST = $(TALSI_ROOT)/flow/pins.txt
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
@@ -56,8 +57,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 
 # clock tree: port budgets follow the tree, so the SDC is read again after it
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
@@ -65,6 +69,7 @@ export HOLD_SLACK_MARGIN = 15
 # routing: signals on M2 to M7, supplies up to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
 # final report: M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 """Floorplan and scan check"""
 
-# Run with OpenROAD's Python:
-#   openroad -python -exit flow/scripts/check_floorplan.py --odb PLACED.odb --synth-odb 1_synth.odb
-# Add --chains once the chains are stitched.
-
 import argparse
 import re
 import sys
@@ -126,6 +122,28 @@ def check_macros(block, core):
                 break
     check(intruders == 0, f"no placed cell lies on an SRAM or in a keep-out ({intruders}{': ' if examples else ''}{' '.join(examples[:3])})")
     return min(rect_um(s.getBBox(), dbu)[1] for s in srams)
+
+
+def check_region(block, core):
+    dbu = block.getDbUnitsPerMicron()
+    region = block.findRegion("multiplier")
+    group = block.findGroup("multiplier")
+    check(region is not None and group is not None, "the multiplier has a placement region")
+    if region is None or group is None:
+        return
+    box = rect_um(region.getBoundaries()[0], dbu)
+    centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    check(abs(centre[0] - middle[0]) < 1.0 and abs(centre[1] - middle[1]) < 1.0,
+          f"the region sits at the centre of the core ({box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um)")
+    members = group.getInsts()
+    names = [inst.getName() for inst in members]
+    kept = sum("/" in name for name in names)
+    check(kept > 0, f"the region holds the multiplier's cells ({kept} of {len(names)} under its hierarchy)")
+    outside = [inst.getName() for inst in members if inst.isPlaced() and not (
+        box[0] - 0.001 <= rect_um(inst.getBBox(), dbu)[0] and rect_um(inst.getBBox(), dbu)[2] <= box[2] + 0.001 and
+        box[1] - 0.001 <= rect_um(inst.getBBox(), dbu)[1] and rect_um(inst.getBBox(), dbu)[3] <= box[3] + 0.001)]
+    check(not outside, f"every placed region cell lies inside it ({len(outside)} outside)")
 
 
 def check_pins(block, core, bank_bottom, pin_list):
@@ -263,7 +281,9 @@ def check_scan(block, stitched):
         seen.update(order)
         names = [n for n in order if n in domain]
         lengths.append(len(names))
-        latches = [n for n in order if n not in domain]
+        latches = [n for n in order if block.findInst(n).getMaster().getName().startswith("DLL")]
+        strays = [n for n in order if n not in domain and n not in latches]
+        check(not strays, f"chain {chain} passes only scan flops and lockup latches" + (f" (not: {strays[:3]})" if strays else ""))
         if latches:
             at = order.index(latches[0])
             before = {domain[n] for n in order[:at]}
@@ -286,7 +306,8 @@ def check_scan(block, stitched):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Run with OpenROAD's Python: openroad -python -exit check_floorplan.py --odb ... --synth-odb ...")
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--synth-odb", required=True, help="synthesized database, for the starting utilisation")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
@@ -300,6 +321,7 @@ def main():
     synth_block = load(args.synth_odb)
     core = check_outline(block, synth_block, values)
     bank_bottom = check_macros(block, core)
+    check_region(block, core)
     where = check_pins(block, core, bank_bottom, Path(args.pins))
     check_layers(block, values, where)
     check_scan(block, args.chains)

@@ -3,7 +3,6 @@
 source $::env(FLOW_SCRIPTS)/flow_checks.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # Replace every flop by its SDFH scan twin. The flow's scan_replace does not
 # serve this kit, so each instance is rebuilt under its own name with D, CLK

@@ -65,9 +65,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $flops] flops to stitch"
 
-# Find each synchroniser's first stage: a flop whose data comes from a reset
-# port or from a flop of the other clock. Its second stage follows it in the
-# chain, and no chain ends on it.
+# Find each flop that captures from the other domain or a reset port: the
+# first stage of a synchroniser, or a register of held data. The flop that it
+# feeds in its own domain follows it in the chain, and no chain ends on it.
 set second_stage [dict create]
 foreach inst $flops {
   set source [scan_source [[$inst findITerm D] getNet]]
@@ -94,7 +94,7 @@ foreach inst $flops {
     }
   }
 }
-puts "scan: [dict size $second_stage] synchroniser first stages"
+puts "scan: [dict size $second_stage] flops capture from the other domain or a reset port"
 
 # Order each domain's flops along vertical strips, up one strip and down the
 # next, so that neighbours in a chain are close.
@@ -196,12 +196,23 @@ foreach unit $service_units {
   lappend service_order {*}$unit
 }
 
-# no chain may end on a first stage
-foreach last [concat [lmap c [lrange $chains 1 end] {lindex $c end}] [lrange $service_order end end]] {
-  if {[dict exists $second_stage $last]} {
-    error "scan: a chain would end on the synchroniser stage [$last getName]"
+# Close every chain on a flop that captures nothing from the other domain,
+# by moving the last such flop of the chain to its end.
+proc scan_close {order second_stage} {
+  if {![dict exists $second_stage [lindex $order end]]} {
+    return $order
   }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    set before [lindex $order [expr {$index - 1}]]
+    if {![dict exists $second_stage $inst] && !($index > 0 && [dict exists $second_stage $before] && [dict get $second_stage $before] eq $inst)} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  error "scan: every flop of a chain captures from the other domain"
 }
+set chains [lmap chain $chains {scan_close $chain $second_stage}]
+set service_order [scan_close $service_order $second_stage]
 
 # head net of a chain: the scan input port, after its port buffer if any
 proc scan_head {block chain} {

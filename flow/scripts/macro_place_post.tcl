@@ -52,11 +52,20 @@ set width [expr {min(sqrt(2 * $region_area), $gap)}]
 set height [expr {min($region_area / $width, $core_top - $core_bottom)}]
 set centre_x [expr {($core_left + $core_right) / 2}]
 set centre_y [expr {($core_bottom + $core_top) / 2}]
+
+# snap the fence to the site and row grid, as the legaliser needs
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set left [expr {$core_left + round(($centre_x - $width / 2 - $core_left) / $site_width) * $site_width}]
+set right [expr {$core_left + round(($centre_x + $width / 2 - $core_left) / $site_width) * $site_width}]
+set bottom [expr {$core_bottom + round(($centre_y - $height / 2 - $core_bottom) / $row_height) * $row_height}]
+set top [expr {$core_bottom + round(($centre_y + $height / 2 - $core_bottom) / $row_height) * $row_height}]
 set region [odb::dbRegion_create $block multiplier]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
-  [expr {round(($centre_x - $width / 2) * $dbu)}] [expr {round(($centre_y - $height / 2) * $dbu)}] \
-  [expr {round(($centre_x + $width / 2) * $dbu)}] [expr {round(($centre_y + $height / 2) * $dbu)}]
+  [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+  [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
 set group [odb::dbGroup_create $region multiplier]
 foreach inst $members {
   $group addInst $inst
