@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-SLICE_BITS = 24
+SLICE_BITS = 20
 
 # binary128
 BIN_BIAS = 16383
@@ -66,13 +66,24 @@ WINDOW_BITS_FIRST_TIMES_TEN = 118
 WINDOW_BITS_RECHECK = 2
 WINDOW_BITS_RECHECK_TIMES_TEN = 6
 
-# Exactness on a boundary. For a power 10^pi with pi >= 0 the scaled value
-# X * 10^pi * 2^g is on a 2^-s grid exactly when g + pi + tz(X) + s >= 0,
-# which is decided before any product (no recheck needed then). For pi < 0
-# with -pi <= 48 the value times 2^s * 5^-pi is an integer, and the recheck
-# error times 2^s * 5^48 is below one, so a product still in the window after
-# the recheck is exactly on its boundary. For -pi >= 49 the value is never
-# on a boundary (5^49 exceeds every X), and the product rounds as it lies.
+# Exactness on a boundary (the residual test). The scaled value is
+# Y = X * 10^pi * 2^g in units of the result, with X the operand significand
+# (binary M, or the 34-digit coefficient), pi the power of ten used and g a
+# known exponent. For decimal to binary the sign and the limit below use the
+# operand's own exponent q (the coefficient before its shift to 34 digits),
+# because Y = C * 10^q * 2^g as well and tz(X) + pi = tz(C) + q. Boundaries lie every 2^-s units (s = 1, or 2 in the top
+# subnormal binade).
+#   pi >= 0: Y = odd * 2^(g + pi + tz(X)), so Y is on the grid exactly when
+#     g + pi + tz(X) + s >= 0. This needs no product, so such a value is
+#     settled on the first product and never rechecks.
+#   pi < 0, -pi <= 48: Y * 2^s * 5^-pi is an integer (g + pi + s >= 0 holds
+#     wherever -pi <= 48), as is the boundary times the same factor, and the
+#     recheck bound times 2^s * 5^48 is below one. A product still in the
+#     window after the recheck is therefore exactly on its boundary.
+#   pi < 0, -pi >= 49: 5^49 exceeds every X, so Y is never on a boundary,
+#     and the product rounds as it lies with a nonzero tail.
+# The power of five thus enters only as the constant 48; no product of it
+# is formed and no table word is read for it.
 EXACT_FIVE_LIMIT = 48
 
 def passes(bits):
@@ -208,6 +219,16 @@ def unpack_binary(operand):
     return "finite", sign, fraction | (1 << 112), biased - BIN_BIAS
 
 
+def floor_log2_ratio(numerator, denominator):
+    """floor(log2(numerator / denominator)) of positive integers."""
+    estimate = numerator.bit_length() - denominator.bit_length()
+    while (numerator << max(-estimate, 0)) < (denominator << max(estimate, 0)):
+        estimate -= 1
+    while (numerator << max(-estimate - 1, 0)) >= (denominator << max(estimate + 1, 0)):
+        estimate += 1
+    return estimate
+
+
 def trailing_zeros(value):
     return (value & -value).bit_length() - 1
 
@@ -261,7 +282,6 @@ class Trace:
         self.result = 0
         self.flags = 0
         self.table_err = 0
-        self.notes = []
 
 
 # products
@@ -295,8 +315,12 @@ def recheck_product(x, scale):
 # rounding step shared by both products
 
 def decide(trace, product, r, grid_shift, window_bits, power, exact_grid_exponent, final):
-    """Round one product. Returns (units, sticky, window) with units = floor of the
-    value in 2^(r-grid_shift) steps (boundary-corrected), sticky the tail flag."""
+    """Round one product as rcu_round does.
+
+    Returns (units, sticky, window, boundary): units is the value in steps of
+    2^(r - grid_shift) product bits, moved up to the boundary when the value is
+    exactly on it; sticky is set when a nonzero tail lies beyond the product.
+    """
     grid = r - grid_shift
     window = in_window(product, grid, window_bits)
     units = product >> grid
@@ -415,7 +439,7 @@ def decimal_to_binary(trace, sign, coefficient, q):
         grid_shift = 2 if top_subnormal else 1
         exact_grid = -ulp_exponent + power + tz + grid_shift
         units, sticky, window, boundary = decide(trace, product, r, grid_shift, window_bits,
-                                                 power, exact_grid, final)
+                                                 q, exact_grid, final)
         return exponent, ulp_exponent, top_subnormal, grid_shift, units, sticky, window, boundary
 
     product = x * scale
@@ -518,7 +542,7 @@ def rechecks(direction, operand, rnd):
 # and the result is valid one cycle after the cycle that loads it
 
 RESOLVE_CYCLES = 2
-BCD_TO_BINARY_CYCLES = 3
+BCD_TO_BINARY_CYCLES = 4
 BINARY_TO_BCD_CYCLES = 6
 
 
@@ -575,8 +599,6 @@ def schedule(trace):
         done = step("recheck, low half of scale", done + 1, done + 1 + product_cycles(113))
         done = step("recheck, high half of scale", done, done + product_cycles(113))
         check = round_steps(done)
-        if trace.direction == DIR_BIN_TO_DEC:
-            pass
     if trace.direction == DIR_BIN_TO_DEC:
         start = check - 2
         done = step("integer part times 10^-17 reciprocal", start, start + product_cycles(114))
@@ -611,7 +633,26 @@ def self_test():
     bad_k = [k for k in range(TABLE_K_MIN, TABLE_K_MAX + 1)
              if estimate_exponent_of_entry(k) != table_exponent(k)]
     print("E_k checked over every entry: %d failures" % len(bad_k))
-    return failures + len(bad_k)
+
+    # The exactness rule for pi < 0 needs g + pi + s >= 0 wherever -pi <= 48
+    bad_grid = 0
+    for e2 in range(-16494, 16384):
+        power = 32 - ((e2 * LOG10_2_MULTIPLIER) >> 32)
+        for used in (power, power + 1):
+            # Only binades that reach 10^(33 - pi) can use the power pi
+            reachable = e2 >= 0 and (1 << (e2 + 1)) > 10 ** (33 - used)
+            if -EXACT_FIVE_LIMIT <= used < 0 and reachable and (e2 - 112) + used + 1 < 0:
+                bad_grid += 1
+    for used in range(-EXACT_FIVE_LIMIT, 0):
+        # value = C * 10^q, C in [1, 10^34): its binade, or one below it
+        divisor = 10 ** -used
+        lowest = floor_log2_ratio(1, divisor) - 1
+        highest = floor_log2_ratio(TEN_34 - 1, divisor)
+        for exponent in range(lowest, highest + 1):
+            if -(exponent - 112) + used + 1 < 0:
+                bad_grid += 1
+    print("exactness grid condition checked: %d failures" % bad_grid)
+    return failures + len(bad_k) + bad_grid
 
 
 def main():

@@ -80,6 +80,7 @@ module rcu_operands
   logic [177:0]  shift_source;
   logic [127:0]  normalized;
   logic [6:0]    zeros_next;
+  logic [127:0]  reversed;
   logic [112:0]  operand_next;
   logic          operand_enable;
 
@@ -142,15 +143,20 @@ module rcu_operands
     end
   end
 
-  // Count the trailing zeros of the operand as it is loaded
-  always_comb begin
-    zeros_next = 7'd0;
-    for (int b = 112; b >= 0; b--) begin
-      if (operand_next[b]) begin
-        zeros_next = 7'(b);
-      end
-    end
+  // Count the trailing zeros of the operand as it is loaded, as leading zeros of the reversed bits
+  for (genvar b = 0; b < 113; b++) begin : g_reverse
+    assign reversed[127-b] = operand_next[b];
   end
+
+  assign reversed[14:0] = '0;
+
+  rcu_leading_zeros #(
+    .LEVELS (7)
+  ) trailing_zeros (
+    .bits  (reversed),
+    .zero  (),
+    .count (zeros_next)
+  );
 
   always_ff @(posedge operand_clk) begin
     operand <= operand_next;

@@ -3,7 +3,7 @@
 package rcu_pkg;
 
   // multiplier slice per pass
-  localparam int SLICE_BITS = 24;
+  localparam int SLICE_BITS = 20;
 
   // identification
   localparam int REVISION = 1;

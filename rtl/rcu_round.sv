@@ -23,6 +23,7 @@ module rcu_round
   input  logic signed [15:0] entry_exponent,
   input  logic [5:0]         scale_shift,
   input  logic signed [13:0] power,
+  input  logic signed [13:0] coefficient_exponent,
   input  logic [6:0]         operand_zeros,
   input  logic [135:0]       digits,
 
@@ -73,6 +74,7 @@ module rcu_round
   logic [240:0]       fraction_mask;
   logic [240:0]       fraction;
   logic [244:0]       tenfold;
+  logic               at_least_ten_33;
 
   // decide
   logic [7:0]         grid;
@@ -87,6 +89,7 @@ module rcu_round
   logic signed [16:0] grid_base;
   logic signed [16:0] grid_exponent;
   logic signed [14:0] used_power;
+  logic signed [14:0] five_power;
   logic               boundary_possible;
   logic               boundary;
   logic [2:0]         boundary_sum;
@@ -203,7 +206,26 @@ module rcu_round
   // Split the product at the rounding position
   assign all_ones = '1;
   assign fraction_mask = ~(all_ones << position);
-  assign tenfold = {fraction, 3'd0} + {2'd0, fraction, 1'd0};
+  rcu_adder #(
+    .WIDTH (245)
+  ) tenfold_adder (
+    .first     ({1'b0, fraction, 3'd0}),
+    .second    ({3'd0, fraction, 1'd0}),
+    .carry_in  (1'b0),
+    .sum       (tenfold),
+    .carry_out ()
+  );
+
+  // Compare the integer part with 10^33 by a subtraction
+  rcu_adder #(
+    .WIDTH (113)
+  ) limit_adder (
+    .first     (integer_part),
+    .second    (~TEN_33),
+    .carry_in  (1'b1),
+    .sum       (),
+    .carry_out (at_least_ten_33)
+  );
 
   // Adjust the digit count on the unrounded product, times ten below 10^33
   always_ff @(posedge extract_clk) begin
@@ -214,8 +236,8 @@ module rcu_round
       last_digit <= 4'd0;
     end
     else begin
-      adjusted <= ~to_binary & (integer_part < TEN_33);
-      if (~to_binary & (integer_part < TEN_33)) begin
+      adjusted <= ~to_binary & ~at_least_ten_33;
+      if (~to_binary & ~at_least_ten_33) begin
         fraction <= tenfold[240:0] & fraction_mask;
         last_digit <= 4'(tenfold >> position);
       end
@@ -245,13 +267,15 @@ module rcu_round
   assign round_bits[0] = fine_grid ? fraction[position-8'd2] : 1'b0;
 
   // Decide whether the value is exactly on the boundary above the product.
-  // A power 10^pi with pi >= 0 puts the value on the grid when
+  // A power of five 5^f with f >= 0 puts the value on the grid when
   // gamma + pi + tz(X) + grid shift >= 0. Below zero, a value still in the
-  // window after the recheck lies on the boundary while 5^-pi <= 5^48, and
-  // never does beyond that.
+  // window after the recheck lies on the boundary while 5^-f <= 5^48, and
+  // never does beyond that. A decimal operand's own exponent q gives f,
+  // because its coefficient shift to 34 digits adds only powers of ten.
   assign used_power = 15'(power) + 15'(signed'({1'b0, adjusted}));
+  assign five_power = to_binary ? 15'(coefficient_exponent) : used_power;
   assign grid_exponent = grid_base + 17'(used_power);
-  assign boundary_possible = (used_power >= 15'sd0) ? (grid_exponent >= 17'sd0) : (recheck & (used_power >= -15'sd48));
+  assign boundary_possible = (five_power >= 15'sd0) ? (grid_exponent >= 17'sd0) : (recheck & (five_power >= -15'sd48));
   assign boundary = window & boundary_possible;
 
   // Round on the boundary or on the product with a nonzero tail
@@ -347,7 +371,15 @@ module rcu_round
   assign dec_exponent = finish_exponent + 14'(signed'({1'b0, strip}));
 
   // Finish the binary result
-  assign rounded = {1'b0, integer_part} + {113'd0, increment};
+  rcu_adder #(
+    .WIDTH (113)
+  ) increment_adder (
+    .first     (integer_part),
+    .second    (113'd0),
+    .carry_in  (increment),
+    .sum       (rounded[112:0]),
+    .carry_out (rounded[113])
+  );
   assign final_ulp = rounded[113] ? ulp_exponent + 17'sd1 : ulp_exponent;
   assign too_large = early_overflow | (final_ulp > 17'sd16271);
   assign bin_significand = rounded[113] ? {1'b1, 112'd0} : rounded[112:0];

@@ -486,6 +486,7 @@ module talsi_rcu
     .entry_exponent   (entry_exponent),
     .scale_shift      (scale_shift),
     .power            (power),
+    .coefficient_exponent (decimal_exponent),
     .operand_zeros    (operand_zeros),
     .digits           (converted_digits),
     .need_recheck     (need_recheck),
