@@ -3,15 +3,22 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 NUM_CORES ?= 8
+SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+CONFIG := signoff/talsi_rcu.toml
 
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/talsi_rcu/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_SL"
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases bench synth floorplan place early check-floorplan ci signoff clean
+# Synthesis bars SLVT, because its cells have the area of LVT and the mapper
+# would take them freely; repair may use them later.
+BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
+PNR_DONT_USE := $(BARRED_CELLS)
+
+.PHONY: all model cases bench mutants synth floorplan place check-floorplan early ci clean
 
 all: place
 
@@ -24,19 +31,45 @@ cases:
 	$(PYTHON) model/table.py
 	$(PYTHON) model/cases.py
 
-# testbench on the RTL through signoff
+# testbench on the RTL
 bench:
-	signoff run signoff/talsi_rcu.toml --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
 # flow stages
-synth:
-	$(ORFS) synth
+$(FLOW_WORK):
+	mkdir -p $@
 
-floorplan:
-	$(ORFS) floorplan
+synth: | $(FLOW_WORK)
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
-place:
-	$(ORFS) place
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(PNR_DONT_USE)" floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(PNR_DONT_USE)" place
+
+check-floorplan:
+	openroad -python -exit flow/scripts/check_floorplan.py \
+		--odb $(FLOW_RESULTS)/3_place.odb --synth-odb $(FLOW_RESULTS)/1_synth.odb --chains
+
+early:
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# what CI runs on every landing
+CI_STEPS := model bench mutants place check-floorplan early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "CI: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI: step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/flow build/signoff
