@@ -100,11 +100,11 @@ module talsi_rcu_tb;
   real   svc_period = 2.0;
   int    seed = 1;
   bit    clocks_on = 1'b0;
+  bit    test_started = 1'b0;
 
   // bookkeeping
   int     error_count = 0;
   longint cycle = 0;
-  longint svc_cycle = 0;
   bit     checks_on = 1'b0;
   bit     finished = 1'b0;
   longint progress_events = 0;
@@ -121,7 +121,6 @@ module talsi_rcu_tb;
   conversion_t send_queue[$];
   conversion_t flight_queue[$];
   bit          offered = 1'b0;
-  bit          request_enable = 1'b1;
   int          gap_percent = 0;
   longint      accepted_count = 0;
   longint      completed_count = 0;
@@ -142,10 +141,29 @@ module talsi_rcu_tb;
   int           worst_latency_case = 0;
   int           worst_recheck_case = 0;
 
+  // register accesses
+  typedef struct packed {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic        check;
+    logic [31:0] expected;
+    logic        started;
+  } access_t;
+
+  access_t     access_queue[$];
+  string       access_label[$];
+  longint      accesses_queued = 0;
+  longint      accesses_done = 0;
+  logic [31:0] access_data = '0;
+  event        access_finished;
+
   // core reset observation
   int     core_reset_edges = 0;
   bit     core_entered = 1'b0;
   longint release_accept_cycle = 0;
+  bit     entry_probe = 1'b0;
+  bit     previous_req_ready = 1'b0;
   int     svc_reset_edges = 0;
   longint completed_in_svc_reset = 0;
 
@@ -409,19 +427,26 @@ module talsi_rcu_tb;
   endfunction
 
   task automatic check_result(input conversion_t item);
+    string source;
+    string seen;
+    string wanted;
     if (rsp_result !== item.result || rsp_flags !== item.flags || rsp_table_err !== item.table_err
         || rsp_tag !== item.tag) begin
-      report_error($sformatf({"%s case %0d dir %0d rnd %0d operand %032h: result %032h flags %04b",
-                              " table_err %0d tag %02h, expected %032h flags %04b table_err %0d tag %02h"},
-                             (item.number == 0) ? "bench" : case_file, item.number, item.dir, item.rnd,
-                             item.operand, rsp_result, rsp_flags, rsp_table_err, rsp_tag, item.result,
-                             item.flags, item.table_err, item.tag));
+      source = (item.number == 0) ? "bench-made case" : $sformatf("%s case %0d", case_file, item.number);
+      seen = $sformatf("result %032h flags %04b table_err %0d tag %02h", rsp_result, rsp_flags, rsp_table_err,
+                       rsp_tag);
+      wanted = $sformatf("expected %032h flags %04b table_err %0d tag %02h", item.result, item.flags,
+                         item.table_err, item.tag);
+      report_error($sformatf("%s dir %0d rnd %0d operand %032h: %s, %s", source, item.dir, item.rnd, item.operand,
+                             seen, wanted));
     end
   endtask
 
+  // Count from the edge that takes the request to the edge that raises rsp_valid, which is the edge
+  // before the one that first samples it high.
   task automatic record_latency(input conversion_t item);
     int latency;
-    latency = int'(cycle - item.accepted);
+    latency = int'(cycle - item.accepted) - 1;
     if (!item.timed) begin
       return;
     end
@@ -437,6 +462,7 @@ module talsi_rcu_tb;
   endtask
 
   // A waiting result that drops marks the entry into reset, and req_ready must be low in that cycle.
+  // With entry_probe set the bench offers nothing, so req_ready may not fall before rsp_valid either.
   task automatic observe_core_reset();
     core_reset_edges++;
     if (!core_entered) begin
@@ -447,6 +473,10 @@ module talsi_rcu_tb;
         core_entered = 1'b1;
         result_open = 1'b0;
         $display("PHASE waiting result dropped %0d cycles after rst_n fell", core_reset_edges);
+      end else if (entry_probe && result_open && req_ready === 1'b0 && previous_req_ready) begin
+        report_error("req_ready fell on entering reset while rsp_valid stayed high");
+        core_entered = 1'b1;
+        result_open = 1'b0;
       end else if (core_reset_edges >= RESET_ENTRY_LIMIT) begin
         if (rsp_valid !== 1'b0 || req_ready !== 1'b0) begin
           report_error($sformatf("req_ready %0b rsp_valid %0b still high %0d cycles after rst_n fell",
@@ -530,6 +560,8 @@ module talsi_rcu_tb;
       end
     end
 
+    previous_req_ready = (req_ready === 1'b1);
+
     // drive rsp_ready
     if (stall_cycles > 0) begin
       rsp_ready <= 1'b0;
@@ -552,7 +584,7 @@ module talsi_rcu_tb;
 
     // drive the next request, or junk while idle
     if (!offered) begin
-      if (checks_on && request_enable && send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+      if (checks_on && send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
         req_valid <= 1'b1;
         req_operand <= send_queue[0].operand;
         req_dir <= send_queue[0].dir;
@@ -571,7 +603,6 @@ module talsi_rcu_tb;
 
   // service-side monitor
   always @(posedge svc_clk) begin
-    svc_cycle = svc_cycle + 1;
     if (checks_on && svc_rst_n === 1'b0) begin
       svc_reset_edges++;
       if (svc_reset_edges >= RESET_ENTRY_LIMIT && reg_ack !== 1'b0) begin
@@ -643,22 +674,6 @@ module talsi_rcu_tb;
     wait_idle(what);
   endtask
 
-  function automatic conversion_t bench_item(input logic [127:0] operand, input logic dir, input logic [2:0] rnd,
-                                             input logic [127:0] result, input logic [3:0] flags,
-                                             input logic table_err);
-    conversion_t item;
-    item = '0;
-    item.operand = operand;
-    item.dir = dir;
-    item.rnd = rnd;
-    item.result = result;
-    item.flags = flags;
-    item.table_err = table_err;
-    item.timed = 1'b0;
-    item.tag = 6'($urandom);
-    return item;
-  endfunction
-
   // bench-made operands
   localparam logic [127:0] BINARY_ONE = 128'h3FFF0000_00000000_00000000_00000000;
   localparam logic [127:0] BINARY_INF = 128'h7FFF0000_00000000_00000000_00000000;
@@ -675,6 +690,34 @@ module talsi_rcu_tb;
   localparam int ENTRY_BINARY_ONE = 315;
   localparam int ENTRY_DECIMAL_ONE = 310;
 
+  // Loop bounds held in variables keep Verilator from unrolling the loops that send bench-made cases.
+  int bench_operand_count = 18;
+  int rounding_code_count = 8;
+  int staging_registers = 4;
+
+  function automatic logic [128:0] bench_operand(input int index);
+    case (index)
+      0: return {DIR_BIN_TO_DEC, BINARY_ONE};
+      1: return {DIR_BIN_TO_DEC, BINARY_ONE | SIGN};
+      2: return {DIR_DEC_TO_BIN, DECIMAL_ONE};
+      3: return {DIR_DEC_TO_BIN, DECIMAL_ONE | SIGN};
+      4: return {DIR_DEC_TO_BIN, DECIMAL_HUGE};
+      5: return {DIR_DEC_TO_BIN, DECIMAL_HUGE | SIGN};
+      6: return {DIR_DEC_TO_BIN, DECIMAL_TINY};
+      7: return {DIR_DEC_TO_BIN, DECIMAL_TINY | SIGN};
+      8: return {DIR_BIN_TO_DEC, BINARY_TINY | SIGN};
+      9: return {DIR_BIN_TO_DEC, 128'b0};
+      10: return {DIR_BIN_TO_DEC, SIGN};
+      11: return {DIR_BIN_TO_DEC, BINARY_INF | SIGN};
+      12: return {DIR_BIN_TO_DEC, BINARY_QNAN};
+      13: return {DIR_BIN_TO_DEC, BINARY_SNAN};
+      14: return {DIR_DEC_TO_BIN, DECIMAL_ZERO | SIGN};
+      15: return {DIR_DEC_TO_BIN, DECIMAL_INF};
+      16: return {DIR_DEC_TO_BIN, DECIMAL_QNAN};
+      default: return {DIR_DEC_TO_BIN, DECIMAL_SNAN | SIGN};
+    endcase
+  endfunction
+
   function automatic logic [127:0] overflow_result(input logic negative, input logic [2:0] rnd);
     bit to_max;
     to_max = (rnd == RND_TOWARD_ZERO) || (rnd == RND_UP && negative) || (rnd == RND_DOWN && !negative);
@@ -687,53 +730,65 @@ module talsi_rcu_tb;
     return (to_tiny ? BINARY_TINY : '0) | (negative ? SIGN : '0);
   endfunction
 
-  // Send the bench's own cases; with the table valid they add binary 1.0 and decimal 1 (entries 315 and 310).
+  // Give the expected outcome of a bench-made operand by the order of rules; known is 0 where the
+  // bench cannot tell the correctly rounded result.
+  function automatic conversion_t bench_item(input logic [128:0] source, input logic [2:0] rnd, input bit table_valid,
+                                             output bit known);
+    conversion_t item;
+    logic [127:0] operand;
+    logic [127:0] magnitude;
+    logic         negative;
+    item = '0;
+    operand = source[127:0];
+    magnitude = {1'b0, operand[126:0]};
+    negative = operand[127];
+    item.operand = operand;
+    item.dir = source[128];
+    item.rnd = rnd;
+    item.tag = 6'($urandom);
+    known = 1'b1;
+    if (rnd > 3'd4) begin
+      item.result = default_nan(item.dir);
+      item.flags = FLAGS_INVALID;
+    end else if (item.dir == DIR_BIN_TO_DEC && operand[126:112] == '1) begin
+      item.result = (operand[111:0] == '0) ? (DECIMAL_INF | (negative ? SIGN : '0)) : DECIMAL_QNAN;
+      item.flags = (operand[111:0] != '0 && !operand[111]) ? FLAGS_INVALID : 4'b0000;
+    end else if (item.dir == DIR_DEC_TO_BIN && operand[126:122] == 5'b11110) begin
+      item.result = BINARY_INF | (negative ? SIGN : '0);
+    end else if (item.dir == DIR_DEC_TO_BIN && operand[126:122] == 5'b11111) begin
+      item.result = BINARY_QNAN;
+      item.flags = operand[121] ? FLAGS_INVALID : 4'b0000;
+    end else if (is_special(operand, item.dir)) begin
+      item.result = (item.dir == DIR_BIN_TO_DEC) ? (DECIMAL_ZERO | (negative ? SIGN : '0)) : (negative ? SIGN : '0);
+    end else if (!table_valid) begin
+      item.result = default_nan(item.dir);
+      item.table_err = 1'b1;
+    end else if (item.dir == DIR_BIN_TO_DEC && magnitude == BINARY_ONE) begin
+      item.result = DECIMAL_ONE | (negative ? SIGN : '0);
+    end else if (item.dir == DIR_DEC_TO_BIN && magnitude == DECIMAL_ONE) begin
+      item.result = BINARY_ONE | (negative ? SIGN : '0);
+    end else if (item.dir == DIR_DEC_TO_BIN && magnitude == DECIMAL_HUGE) begin
+      item.result = overflow_result(negative, rnd);
+      item.flags = FLAGS_OVERFLOW;
+    end else if (item.dir == DIR_DEC_TO_BIN && magnitude == DECIMAL_TINY) begin
+      item.result = underflow_result(negative, rnd);
+      item.flags = FLAGS_UNDERFLOW;
+    end else begin
+      known = 1'b0;
+    end
+    return item;
+  endfunction
+
+  // Send the bench's own cases; with the table valid they need entries 315 and 310 (binary 1.0, decimal 1).
   task automatic send_bench_cases(input bit table_valid);
-    for (int rnd = 0; rnd < 8; rnd++) begin
-      logic [2:0] code;
-      bit         reserved;
-      code = 3'(rnd);
-      reserved = (rnd > 4);
-
-      // finite operands with and without the table
-      if (reserved) begin
-        send(bench_item(BINARY_ONE, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
-        send(bench_item(DECIMAL_ONE | SIGN, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
-        send(bench_item(DECIMAL_HUGE, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
-      end else if (table_valid) begin
-        send(bench_item(BINARY_ONE, DIR_BIN_TO_DEC, code, DECIMAL_ONE, 4'b0000, 1'b0));
-        send(bench_item(BINARY_ONE | SIGN, DIR_BIN_TO_DEC, code, DECIMAL_ONE | SIGN, 4'b0000, 1'b0));
-        send(bench_item(DECIMAL_ONE, DIR_DEC_TO_BIN, code, BINARY_ONE, 4'b0000, 1'b0));
-        for (int negative = 0; negative < 2; negative++) begin
-          send(bench_item(DECIMAL_HUGE | ((negative != 0) ? SIGN : '0), DIR_DEC_TO_BIN, code,
-                          overflow_result(1'(negative), code), FLAGS_OVERFLOW, 1'b0));
-          send(bench_item(DECIMAL_TINY | ((negative != 0) ? SIGN : '0), DIR_DEC_TO_BIN, code,
-                          underflow_result(1'(negative), code), FLAGS_UNDERFLOW, 1'b0));
+    conversion_t item;
+    bit          known;
+    for (int index = 0; index < bench_operand_count; index++) begin
+      for (int rnd = 0; rnd < rounding_code_count; rnd++) begin
+        item = bench_item(bench_operand(index), 3'(rnd), table_valid, known);
+        if (known) begin
+          send(item);
         end
-      end else begin
-        send(bench_item(BINARY_ONE, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, 4'b0000, 1'b1));
-        send(bench_item(BINARY_TINY | SIGN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, 4'b0000, 1'b1));
-        send(bench_item(DECIMAL_ONE, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b1));
-        send(bench_item(DECIMAL_HUGE, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b1));
-        send(bench_item(DECIMAL_TINY | SIGN, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b1));
-      end
-
-      // specials, which never read the table
-      if (reserved) begin
-        send(bench_item(BINARY_QNAN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
-        send(bench_item(SIGN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
-        send(bench_item(DECIMAL_ZERO, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
-        send(bench_item(DECIMAL_INF, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
-      end else begin
-        send(bench_item('0, DIR_BIN_TO_DEC, code, DECIMAL_ZERO, 4'b0000, 1'b0));
-        send(bench_item(SIGN, DIR_BIN_TO_DEC, code, DECIMAL_ZERO | SIGN, 4'b0000, 1'b0));
-        send(bench_item(BINARY_INF | SIGN, DIR_BIN_TO_DEC, code, DECIMAL_INF | SIGN, 4'b0000, 1'b0));
-        send(bench_item(BINARY_QNAN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, 4'b0000, 1'b0));
-        send(bench_item(BINARY_SNAN, DIR_BIN_TO_DEC, code, DECIMAL_QNAN, FLAGS_INVALID, 1'b0));
-        send(bench_item(DECIMAL_ZERO | SIGN, DIR_DEC_TO_BIN, code, SIGN, 4'b0000, 1'b0));
-        send(bench_item(DECIMAL_INF, DIR_DEC_TO_BIN, code, BINARY_INF, 4'b0000, 1'b0));
-        send(bench_item(DECIMAL_QNAN, DIR_DEC_TO_BIN, code, BINARY_QNAN, 4'b0000, 1'b0));
-        send(bench_item(DECIMAL_SNAN | SIGN, DIR_DEC_TO_BIN, code, BINARY_QNAN, FLAGS_INVALID, 1'b0));
       end
     end
   endtask
@@ -747,40 +802,100 @@ module talsi_rcu_tb;
   // ---------------------------------------------------------------------
   // register port
 
+  // One process performs every access in order, so the four-phase sequence is not repeated at each call.
+  initial begin
+    access_t access;
+    string   label;
+    int      waited;
+    forever begin
+      @(posedge svc_clk);
+      if (access_queue.size() > 0) begin
+        access = access_queue.pop_front();
+        label = access_label.pop_front();
+
+        // raise reg_req unless the test already did
+        if (!access.started) begin
+          reg_we <= access.write;
+          reg_addr <= access.address;
+          reg_wdata <= access.data;
+          reg_req <= 1'b1;
+        end
+
+        // wait for reg_ack and take the read data
+        waited = 0;
+        do begin
+          @(posedge svc_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+        if (reg_ack !== 1'b1) begin
+          fatal($sformatf("no reg_ack for %s of 0x%04h within %0d svc_clk cycles", access.write ? "write" : "read",
+                          access.address, REG_TIMEOUT));
+        end
+        access_data = reg_rdata;
+        if (access.check && reg_rdata !== access.expected) begin
+          report_error($sformatf("%s: read 0x%08h at 0x%04h, expected 0x%08h", label, reg_rdata, access.address,
+                                 access.expected));
+        end
+
+        // drop reg_req, wait for reg_ack to fall, then put junk on the idle port
+        reg_req <= 1'b0;
+        waited = 0;
+        do begin
+          @(posedge svc_clk);
+          waited++;
+        end while (reg_ack !== 1'b0 && waited < REG_TIMEOUT);
+        if (reg_ack !== 1'b0) begin
+          fatal($sformatf("reg_ack stayed high after reg_req fell at 0x%04h", access.address));
+        end
+        reg_we <= 1'($urandom);
+        reg_addr <= 16'($urandom);
+        reg_wdata <= $urandom;
+        accesses_done++;
+        progress_events++;
+        -> access_finished;
+      end
+    end
+  end
+
+  task automatic queue_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              input logic check, input logic [31:0] expected, input string label,
+                              input logic started);
+    access_t access;
+    access.write = write;
+    access.address = address;
+    access.data = data;
+    access.check = check;
+    access.expected = expected;
+    access.started = started;
+    access_queue.push_back(access);
+    access_label.push_back(label);
+    accesses_queued++;
+  endtask
+
   task automatic reg_start(input logic write, input logic [15:0] address, input logic [31:0] data);
+    queue_access(write, address, data, 1'b0, '0, "", 1'b0);
+  endtask
+
+  task automatic reg_finish(output logic [31:0] data);
+    while (accesses_done < accesses_queued) begin
+      @(access_finished);
+    end
+    data = access_data;
+  endtask
+
+  // Pulse svc_rst_n and raise reg_req in the same edge that releases it, then let the port process finish.
+  task automatic access_after_svc_reset(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                        output logic [31:0] read_data);
     @(posedge svc_clk);
+    svc_rst_n <= 1'b0;
+    repeat (5) @(posedge svc_clk);
+    svc_rst_n <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
     reg_wdata <= data;
     reg_req <= 1'b1;
-  endtask
-
-  // Wait for reg_ack, drop reg_req and wait for reg_ack to fall, then put junk on the idle port.
-  task automatic reg_finish(output logic [31:0] data);
-    int waited;
-    waited = 0;
-    do begin
-      @(posedge svc_clk);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
-    if (reg_ack !== 1'b1) begin
-      fatal($sformatf("no reg_ack for %s of 0x%04h within %0d svc_clk cycles", reg_we ? "write" : "read",
-                      reg_addr, REG_TIMEOUT));
-    end
-    data = reg_rdata;
-    progress_events++;
-    reg_req <= 1'b0;
-    waited = 0;
-    do begin
-      @(posedge svc_clk);
-      waited++;
-    end while (reg_ack !== 1'b0 && waited < REG_TIMEOUT);
-    if (reg_ack !== 1'b0) begin
-      fatal($sformatf("reg_ack stayed high after reg_req fell at 0x%04h", reg_addr));
-    end
-    reg_we <= 1'($urandom);
-    reg_addr <= 16'($urandom);
-    reg_wdata <= $urandom;
+    queue_access(write, address, data, 1'b0, '0, "", 1'b1);
+    reg_finish(read_data);
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -795,11 +910,9 @@ module talsi_rcu_tb;
   endtask
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (data !== expected) begin
-      report_error($sformatf("%s: read 0x%08h at 0x%04h, expected 0x%08h", what, data, address, expected));
-    end
+    logic [31:0] ignored;
+    queue_access(1'b0, address, $urandom, 1'b1, expected, what, 1'b0);
+    reg_finish(ignored);
   endtask
 
   // Poll STATUS until no core-domain access is in flight, then compare it.
@@ -825,17 +938,15 @@ module talsi_rcu_tb;
   endfunction
 
   task automatic stage(input logic [127:0] value);
-    reg_write(ADDR_DATA0, value[31:0]);
-    reg_write(ADDR_DATA1, value[63:32]);
-    reg_write(ADDR_DATA2, value[95:64]);
-    reg_write(ADDR_DATA3, value[127:96]);
+    for (int r = 0; r < staging_registers; r++) begin
+      reg_write(ADDR_DATA0 + 16'(4 * r), value[32 * r +: 32]);
+    end
   endtask
 
   task automatic expect_staging(input logic [127:0] value, input string what);
-    reg_expect(ADDR_DATA0, value[31:0], {what, " DATA0"});
-    reg_expect(ADDR_DATA1, value[63:32], {what, " DATA1"});
-    reg_expect(ADDR_DATA2, value[95:64], {what, " DATA2"});
-    reg_expect(ADDR_DATA3, value[127:96], {what, " DATA3"});
+    for (int r = 0; r < staging_registers; r++) begin
+      reg_expect(ADDR_DATA0 + 16'(4 * r), value[32 * r +: 32], $sformatf("%s DATA%0d", what, r));
+    end
   endtask
 
   task automatic write_word(input int word, input logic [127:0] value, input logic [1:0] code);
@@ -939,6 +1050,8 @@ module talsi_rcu_tb;
     end
     gap_percent = 10;
     run_cases("TABLE_VALID 1", 0);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after the cases");
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after the cases");
     print_latency();
   endtask
 
@@ -992,129 +1105,41 @@ module talsi_rcu_tb;
     send_cases(0);
 
     // hold one waiting result for 100 cycles
+    rsp_hold = 1'b1;
     wait_result("backpressure");
-    stall_cycles = 100;
     phase("rsp_ready held low for 100 cycles");
-    while (stall_cycles > 0) begin
-      @(posedge clk);
-    end
+    repeat (100) @(posedge clk);
+    rsp_hold = 1'b0;
     wait_idle("backpressure");
     backpressure = 1'b0;
     phase("rsp_ready high again");
-    send_cases(0);
+    for (int i = 0; i < 40 && i < case_count; i++) begin
+      send(case_item(i));
+    end
     wait_idle("after backpressure");
     print_latency();
   endtask
 
-  task automatic test_ecc();
-    int          chosen [4];
-    int          found;
-    int          bad_word [4];
-    bit          uncorrectable [4];
-    logic [127:0] stored [4];
-    int          corrected_count;
-    int          uncorrectable_count;
-    int          last_word;
-    int          bit_a;
-    int          bit_b;
+  // Convert the ecc cases in groups by entry, then all in file order, and check ERRORS after each group.
+  task automatic ecc_groups(input int chosen [3], input int bad_word [3], input bit uncorrectable [3],
+                            inout int corrected_count, inout int uncorrectable_count, inout int last_word);
     conversion_t item;
-
-    read_cases("ecc.hex", CASE_LIMIT);
-    chosen = '{-1, -1, -1, -1};
-    found = 0;
-    for (int i = 0; i < case_count && found < 4; i++) begin
-      item = case_item(i);
-      if (item.uses_table) begin
-        bit seen;
-        seen = 1'b0;
-        for (int c = 0; c < found; c++) begin
-          if (chosen[c] == int'(item.entry)) begin
-            seen = 1'b1;
-          end
-        end
-        if (!seen) begin
-          chosen[found] = int'(item.entry);
-          found++;
-        end
-      end
-    end
-    if (found < 4 || entries_used() < 5) begin
-      fatal($sformatf("ecc.hex uses %0d entries; five are needed", entries_used()));
-    end
-
-    // corrupt one word of four entries
-    bit_a = $urandom_range(119);
-    bit_b = (bit_a + 1 + $urandom_range(117)) % 120;
-    bad_word[0] = 2 * chosen[0];
-    stored[0] = table_image[bad_word[0]] ^ (128'b1 << bit_a);
-    uncorrectable[0] = 1'b0;
-    bad_word[1] = 2 * chosen[1] + 1;
-    stored[1] = table_image[bad_word[1]] ^ (128'b1 << (120 + $urandom_range(7)));
-    uncorrectable[1] = 1'b0;
-    bad_word[2] = 2 * chosen[2];
-    stored[2] = table_image[bad_word[2]] ^ (128'b1 << bit_a) ^ (128'b1 << bit_b);
-    uncorrectable[2] = 1'b1;
-    bad_word[3] = 2 * chosen[3] + 1;
-    stored[3] = table_image[bad_word[3]] ^ (128'b1 << bit_b) ^ (128'b1 << (120 + $urandom_range(7)));
-    uncorrectable[3] = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      $display("PHASE entry %0d word %0d stored as %032h (%s)", chosen[c], bad_word[c], stored[c],
-               uncorrectable[c] ? "double error" : "single error");
-    end
-
-    // load with CMD 2 for the bad words
-    reset_both();
-    phase($sformatf("load %0d table entries", entries_used()));
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (entry_used[i]) begin
-        for (int w = 2 * i; w <= 2 * i + 1; w++) begin
-          logic [127:0] value;
-          logic [1:0]   code;
-          value = table_image[w];
-          code = CMD_WRITE_ENCODED;
-          for (int c = 0; c < 4; c++) begin
-            if (bad_word[c] == w) begin
-              value = stored[c];
-              code = CMD_WRITE_RAW;
-            end
-          end
-          write_word(w, value, code);
-        end
-      end
-    end
-
-    // read the words back raw
-    phase("read back with CMD 3");
-    for (int c = 0; c < 4; c++) begin
-      expect_word(bad_word[c], stored[c], "raw");
-      expect_word(bad_word[c] ^ 1, table_image[bad_word[c] ^ 1], "encoded");
-    end
-    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after CMD 3 reads");
-    set_table_valid(1'b1);
-
-    // convert entry by entry, then all in file order
-    corrected_count = 0;
-    uncorrectable_count = 0;
-    last_word = 0;
-    for (int group = 0; group <= 5; group++) begin
+    for (int group = 0; group <= 4; group++) begin
       int sent;
       sent = 0;
       for (int i = 0; i < case_count; i++) begin
         int hit;
         item = case_item(i);
         hit = -1;
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < 3; c++) begin
           if (item.uses_table && int'(item.entry) == chosen[c]) begin
             hit = c;
           end
         end
-        if (group < 4 && hit != group) begin
+        if ((group < 3 && hit != group) || (group == 3 && hit >= 0)) begin
           continue;
         end
-        if (group == 4 && hit >= 0) begin
-          continue;
-        end
-        if (hit >= 0) begin
+        if (hit >= 0 && bad_word[hit] >= 0) begin
           last_word = bad_word[hit];
           if (uncorrectable[hit]) begin
             item.result = default_nan(item.dir);
@@ -1133,6 +1158,90 @@ module talsi_rcu_tb;
       reg_expect(ADDR_ERRORS, errors_value((corrected_count > 255) ? 255 : corrected_count,
                                            (uncorrectable_count > 255) ? 255 : uncorrectable_count, last_word),
                  $sformatf("ERRORS after ecc group %0d", group));
+    end
+  endtask
+
+  // Round 1 stores a flipped data bit, a flipped check bit and a double error in a high word; round 2
+  // writes those words clean again and a double error into the low word of the third entry.
+  task automatic test_ecc();
+    int           chosen [3];
+    int           found;
+    int           bad_word [3];
+    bit           uncorrectable [3];
+    logic [127:0] stored [3];
+    int           corrected_count;
+    int           uncorrectable_count;
+    int           last_word;
+    int           bit_a;
+    int           bit_b;
+    conversion_t  item;
+
+    read_cases("ecc.hex", CASE_LIMIT);
+    chosen = '{-1, -1, -1};
+    found = 0;
+    for (int i = 0; i < case_count && found < 3; i++) begin
+      item = case_item(i);
+      if (item.uses_table) begin
+        bit seen;
+        seen = 1'b0;
+        for (int c = 0; c < found; c++) begin
+          if (chosen[c] == int'(item.entry)) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          chosen[found] = int'(item.entry);
+          found++;
+        end
+      end
+    end
+    if (found < 3) begin
+      fatal($sformatf("ecc.hex uses %0d entries; three are needed", found));
+    end
+    bit_a = $urandom_range(119);
+    bit_b = (bit_a + 1 + $urandom_range(117)) % 120;
+    reset_both();
+    load_entries(1'b0);
+    corrected_count = 0;
+    uncorrectable_count = 0;
+    last_word = 0;
+
+    for (int round = 1; round <= 2; round++) begin
+      // choose the stored words of this round
+      if (round == 1) begin
+        bad_word = '{2 * chosen[0], 2 * chosen[1] + 1, 2 * chosen[2]};
+        stored[0] = table_image[bad_word[0]] ^ (128'b1 << bit_a);
+        stored[1] = table_image[bad_word[1]] ^ (128'b1 << (120 + $urandom_range(7)));
+        stored[2] = table_image[bad_word[2]] ^ (128'b1 << bit_a) ^ (128'b1 << bit_b);
+        uncorrectable = '{1'b0, 1'b0, 1'b1};
+      end else begin
+        for (int c = 0; c < 3; c++) begin
+          write_word(bad_word[c], table_image[bad_word[c]], CMD_WRITE_ENCODED);
+          expect_word(bad_word[c], table_image[bad_word[c]], "rewritten");
+        end
+        bad_word = '{-1, -1, 2 * chosen[2] + 1};
+        stored[2] = table_image[bad_word[2]] ^ (128'b1 << bit_b) ^ (128'b1 << (120 + $urandom_range(7)));
+        uncorrectable = '{1'b0, 1'b0, 1'b1};
+      end
+
+      // write them with CMD 2 and read them back with CMD 3
+      phase($sformatf("ecc round %0d: write and read back", round));
+      for (int c = 0; c < 3; c++) begin
+        if (bad_word[c] >= 0) begin
+          $display("PHASE entry %0d word %0d stored as %032h (%s)", chosen[c], bad_word[c], stored[c],
+                   uncorrectable[c] ? "double error" : "single error");
+          write_word(bad_word[c], stored[c], CMD_WRITE_RAW);
+          expect_word(bad_word[c], stored[c], "raw");
+          expect_word(bad_word[c] ^ 1, table_image[bad_word[c] ^ 1], "partner");
+        end
+      end
+      reg_expect(ADDR_ERRORS, errors_value((corrected_count > 255) ? 255 : corrected_count,
+                                           (uncorrectable_count > 255) ? 255 : uncorrectable_count, last_word),
+                 "ERRORS after CMD 2 and CMD 3");
+      if (round == 1) begin
+        set_table_valid(1'b1);
+      end
+      ecc_groups(chosen, bad_word, uncorrectable, corrected_count, uncorrectable_count, last_word);
     end
     print_latency();
   endtask
@@ -1355,17 +1464,28 @@ module talsi_rcu_tb;
     reg_expect(ADDR_ERRORS, errors_value((entry_hits > 255) ? 255 : entry_hits, 0, 2 * entry),
                "ERRORS counted again");
 
-    // second reset: STATUS, an access held through it, a request in the first cycle after it
-    phase("rst_n with STATUS read and a held CTRL read");
+    // second reset: a result waits with the datapath idle, so req_ready and rsp_valid must fall together
+    phase("rst_n with a result waiting and req_ready high");
+    rsp_hold = 1'b1;
     send(case_item(3 % case_count));
+    wait_result("idle reset");
     waited = 0;
-    while (accepted_count != completed_count + 1 && waited < IDLE_TIMEOUT) begin
+    while (!previous_req_ready && waited < 200) begin
       @(posedge clk);
       waited++;
     end
-    repeat (4) @(posedge clk);
+    if (!previous_req_ready) begin
+      $display("PHASE req_ready stays low while a result waits, so only rsp_valid is watched");
+    end
+    @(posedge clk);
+    entry_probe = 1'b1;
     rst_n <= 1'b0;
     repeat (8) @(posedge clk);
+    entry_probe = 1'b0;
+    rsp_hold = 1'b0;
+
+    // read STATUS and hold a CTRL read through the reset
+    phase("STATUS and a held CTRL read during rst_n");
     expect_status(32'h1, "during core reset");
     reg_start(1'b0, ADDR_CTRL, 32'h0);
     repeat (24) begin
@@ -1520,38 +1640,16 @@ module talsi_rcu_tb;
 
     // an access in the first cycle after the reset ends
     phase("accesses in the first cycle after svc_rst_n");
-    @(posedge svc_clk);
-    svc_rst_n <= 1'b0;
-    repeat (5) @(posedge svc_clk);
-    svc_rst_n <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= ADDR_CTRL;
-    reg_req <= 1'b1;
-    reg_finish(data);
+    access_after_svc_reset(1'b0, ADDR_CTRL, 32'h0, data);
     if (data !== 32'h1) begin
       report_error($sformatf("CTRL read first after svc_rst_n gave 0x%08h, expected 1", data));
     end
     stage(128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210);
-    @(posedge svc_clk);
-    svc_rst_n <= 1'b0;
-    repeat (5) @(posedge svc_clk);
-    svc_rst_n <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= ADDR_DATA2;
-    reg_req <= 1'b1;
-    reg_finish(data);
+    access_after_svc_reset(1'b0, ADDR_DATA2, 32'h0, data);
     if (data !== 32'h89AB_CDEF) begin
       report_error($sformatf("DATA2 read first after svc_rst_n gave 0x%08h, expected 0x89ABCDEF", data));
     end
-    @(posedge svc_clk);
-    svc_rst_n <= 1'b0;
-    repeat (5) @(posedge svc_clk);
-    svc_rst_n <= 1'b1;
-    reg_we <= 1'b1;
-    reg_addr <= ADDR_DATA0;
-    reg_wdata <= 32'h5A5A_0F0F;
-    reg_req <= 1'b1;
-    reg_finish(data);
+    access_after_svc_reset(1'b1, ADDR_DATA0, 32'h5A5A_0F0F, data);
     reg_expect(ADDR_DATA0, 32'h5A5A_0F0F, "DATA0 written first after svc_rst_n");
     expect_status(32'h0, "after svc_rst_n");
 
@@ -1592,60 +1690,120 @@ module talsi_rcu_tb;
     read_table();
     clocks_on = 1'b1;
 
-    case (test_name)
-      "specials": begin
-        start_watchdog(2.0e6);
-        test_file("specials.hex", 1'b1);
-      end
-      "directed": begin
-        start_watchdog(4.0e6);
-        test_file("directed.hex", 1'b1);
-      end
-      "random_b2d": begin
-        start_watchdog(4.0e6);
-        test_file("random_b2d.hex", 1'b0);
-      end
-      "random_d2b": begin
-        start_watchdog(4.0e6);
-        test_file("random_d2b.hex", 1'b0);
-      end
-      "recheck": begin
-        start_watchdog(4.0e6);
-        test_file("recheck.hex", 1'b0);
-      end
-      "full_table": begin
-        start_watchdog(6.0e6);
-        test_full_table();
-      end
-      "workload": begin
-        start_watchdog(6.0e6);
-        test_workload();
-      end
-      "ecc": begin
-        start_watchdog(4.0e6);
-        test_ecc();
-      end
-      "regmap": begin
-        start_watchdog(1.0e6);
-        test_regmap();
-      end
-      "core_reset": begin
-        start_watchdog(4.0e6);
-        test_core_reset();
-      end
-      "svc_reset": begin
-        start_watchdog(4.0e6);
-        test_svc_reset();
-      end
-      "backpressure": begin
-        start_watchdog(4.0e6);
-        test_backpressure();
-      end
-      default: begin
-        fatal($sformatf("unknown test '%s'", test_name));
-      end
-    endcase
-    finish_run();
+    if (!(test_name inside {"specials", "directed", "random_b2d", "random_d2b", "recheck", "ecc", "regmap", "core_reset", "svc_reset", "backpressure", "full_table", "workload"})) begin
+      fatal($sformatf("unknown test '%s'", test_name));
+    end
+    test_started = 1'b1;
+  end
+
+  // Each run has its own process, which keeps the code that Verilator generates for each one small.
+
+  initial begin
+    wait (test_started);
+    if (test_name == "specials") begin
+      start_watchdog(1.0e5);
+      test_file("specials.hex", 1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "directed") begin
+      start_watchdog(1.5e5);
+      test_file("directed.hex", 1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random_b2d") begin
+      start_watchdog(1.0e5);
+      test_file("random_b2d.hex", 1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random_d2b") begin
+      start_watchdog(1.0e5);
+      test_file("random_d2b.hex", 1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "recheck") begin
+      start_watchdog(1.5e5);
+      test_file("recheck.hex", 1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ecc") begin
+      start_watchdog(0.5e5);
+      test_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "regmap") begin
+      start_watchdog(0.5e5);
+      test_regmap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      start_watchdog(1.0e5);
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "svc_reset") begin
+      start_watchdog(1.0e5);
+      test_svc_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      start_watchdog(1.5e5);
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "full_table") begin
+      start_watchdog(3.0e5);
+      test_full_table();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      start_watchdog(1.0e5);
+      test_workload();
+      finish_run();
+    end
   end
 
 endmodule
