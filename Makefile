@@ -18,7 +18,7 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-.PHONY: all model cases bench mutants synth floorplan place check-floorplan early ci clean
+.PHONY: all model cases bench mutants synth floorplan place check-floorplan early ci picture clean
 
 all: place
 
@@ -73,3 +73,9 @@ ci:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# layout picture of the placed design
+picture:
+	mkdir -p build/picture
+	ODB=$(FLOW_RESULTS)/3_place.odb BOXES=build/picture/boxes.txt openroad -exit -no_splash flow/scripts/layout_boxes.tcl
+	BOXES=build/picture/boxes.txt PNG=doc/talsi_rcu_placed.png klayout -zz -r flow/scripts/layout_picture.py
