@@ -9,12 +9,17 @@ second time. Each row gives the failing case, its severity, the fix now in the
 plan and the interface document, and the test or run that covers it.
 
 The bench runs named below are those of the self-checking testbench. The model
-is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
-"planned" means that the covering run does not exist yet or has not been run.
+is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``, and the
+datapath model ``model/datapath.py`` follows the RTL's datapath and schedule.
+Status "passed" names the run that covers the row. Every bench run named here
+passes on the RTL at ``SLICE_BITS`` = 20 (commit e7feefb, all twelve runs).
+"Partly passed" means that part of the cover has run and passed and the rest
+has not been run, and "planned" that no covering run in the repository has
+been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 28 20 8
+   :widths: 5 27 9 28 19 12
 
    * - ID
      - Failing case
@@ -28,11 +33,14 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        toward zero returns ``0x3FFDFFFF...F``.
      - serious
      - Representable values are recheck boundaries in every direction, like
-       midpoints, and a residual product decides exactness while the power of
-       five is below 5^50.
+       midpoints. Exactness is decided from the exponents, and no residual
+       product is formed. With a power of ten of 0 or more the grid condition
+       decides it before any product. From -1 to -48 a product still in the
+       window after the recheck lies on its boundary, and from -49 down no
+       value does.
      - directed, with 0.5, 0.25, 1.5, 12.5, 1E+35, 10^48 and their neighbours
        in all five directions
-     - planned
+     - passed (directed)
    * - R2
      - Binary 1 - 2^-113 to decimal toward +infinity rounds the coefficient
        up to 10^34, which has 35 digits and breaks the 17-digit split.
@@ -40,7 +48,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - The round step turns 10^34 into 10^33 and raises the exponent by one.
      - directed, with that case and the ties at 99...9.5 (34 nines) in both
        nearest directions
-     - planned
+     - passed (directed)
    * - R3
      - Decimal 0.1 needs entry k = -1, which addressed words -2 and -1
        because one unit took the index as signed and another as unsigned.
@@ -48,7 +56,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - The index is i = k + 313 with words 2i and 2i+1 in the estimator, the
        table, the model and the load image.
      - full_table, with values that use entries 0, 313 and 625
-     - planned
+     - passed (full_table)
    * - R4
      - Decimal 1E+6111 and 1E-6176 need entries k = 381 and k = -386, which
        are outside the table.
@@ -57,7 +65,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        underflow (a <= -4967) without the table.
      - directed, with the extreme exponents and both sides of each threshold
        in all five directions
-     - planned
+     - passed (directed)
    * - R5
      - Decimal 1.5 to binary has a 4-bit coefficient, so five passes shift
        the product bits that the result needs out of the accumulator, and
@@ -68,7 +76,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        retires exactly.
      - directed and random_d2b, with coefficients of 1, 2, 17, 33 and 34
        digits in all five directions
-     - planned
+     - passed (directed, random_d2b)
    * - R6
      - Binary ``0x4948b9b833fe82ae45c899d2ada4a982`` and decimal
        4479568354266396385236129338774721E-682 (and twice that coefficient)
@@ -76,11 +84,19 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        window after the rerun with the low word, with 5^682 beyond the
        residual product.
      - moderate
-     - A product whose power of five is 5^50 or more rounds as it lies,
-       because no such value lies on a boundary.
-     - recheck, with the three operands, and ``model/selfcheck.py`` for the
-       continued-fraction search
-     - planned
+     - No value whose power of ten is -49 or below lies on a boundary, so
+       such a product rounds as it lies after the recheck. Open: a product
+       off its boundary rounds correctly only if the value lies above the
+       boundary by more than the recheck error. The boundary search finds no
+       operand whose power of five is 5^50 or more within the table's
+       truncation error above a boundary, but with a flat bound of 2^-126 of
+       a result unit it finds binary ``0x19ad8a02d4e0f87673bfcba223e01a54``
+       and ``0x19b0ec838a19369410afbe8aacd820e9`` 9.25e-39 of a unit above
+       one. The datapath converts both correctly, but the flat bound does not
+       cover them, so for them the rule rests on the datapath's exact error.
+     - recheck, with the three operands and the two found by the search, and
+       ``model/search_boundaries.py``
+     - passed (recheck)
    * - R7
      - A register behind a gate made by Yosys ``clockgate`` never sees its
        synchronous reset, so after ``rst_n`` TABLE_VALID stays 1 and binary
@@ -88,8 +104,9 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - serious
      - Clock gates are instantiated through ``rcu_clock_gate``, and each
        gate's enable includes its registers' reset.
-     - core_reset on the RTL and on the first synthesized netlist
-     - planned
+     - core_reset on the RTL, and on the first synthesized netlist
+       (gate level, not run)
+     - partly passed (core_reset on the RTL)
    * - R8
      - A CMD held through ``svc_rst_n`` was replayed after the reset with
        cleared staging data, writing an all-zero word.
@@ -97,7 +114,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - DATA0 to DATA3 have no reset, and a held access is performed once with
        what it finds (see also S2).
      - svc_reset, with conversions that use the written entry and entry 0
-     - planned
+     - passed (svc_reset)
    * - R9
      - With an asynchronous reset falling 400 ps before an edge,
        ``req_ready`` falls too late for the 530 ps output budget while the
@@ -108,7 +125,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        taken at the edge before is aborted.
      - core_reset, with ``req_valid`` high across the reset and a request in
        the first cycle after it
-     - planned
+     - passed (core_reset)
    * - R10
      - Binary 1.0 with rounding code 5 and TABLE_VALID 0, a quiet NaN with
        code 7, and -0 with code 6 each had two possible results.
@@ -116,7 +133,7 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - One order of rules decides: reserved code, specials, TABLE_VALID,
        estimator limits, then ECC.
      - specials and directed, with those cases
-     - planned
+     - passed (specials, directed)
    * - R11
      - The scan flop's SI check times the path from the last core flop
        through the lockup latch to the first service flop between the
@@ -124,10 +141,11 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        unbounded in ``shift`` if the clocks are timed apart.
      - moderate
      - In ``func`` the path takes ``set_max_delay -ignore_clock_latency`` with
-       ``set_false_path -hold`` and a written reason, and in ``shift`` both
-       clocks share one waveform.
+       ``set_false_path -hold`` and a written reason (in
+       ``constraints/func.sdc``), and in ``shift`` both clocks share one
+       waveform.
      - signoff timing in both modes, and the scan shift simulation of the
-       chain that holds the latch
+       chain that holds the latch (neither run)
      - planned
    * - R12
      - With ``rsp_ready`` held low for 100 cycles, the next conversion
@@ -138,7 +156,9 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
        ``rsp_valid``, only in runs that never hold ``rsp_ready`` low, and
        rechecked cases are reported apart.
      - the latency goals in every whole bench run
-     - planned
+       (``bench_max_latency_cycles`` 38, ``bench_max_recheck_latency_cycles``
+       72)
+     - passed (whole bench run)
    * - R13
      - A table word takes about 100 core cycles to load, so the 500 or so
        entries that random runs touch would take minutes at gate level,
@@ -147,35 +167,39 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - Runs draw operands from a few entries and load under 50 words,
        full_table loads all 626 entries, and ``svc_clk`` may run faster
        except in workload and the run that applies the 5 ns period.
-     - bench time of every run on the RTL and on the first synthesized
-       netlist, kept in a run record
-     - planned
+     - bench time of every run on the RTL (the twelve runs take 17.8 s with
+       Verilator) and on the first synthesized netlist (not run)
+     - partly passed (RTL)
    * - R14
      - A ``reg_ack`` decoded from ``reg_req`` needs 2.5 + 2.5 + 0.15 ns of a
        5 ns period, and a ``req_ready`` formed from ``req_valid`` has 146 ps.
      - moderate
      - Every output comes from a register through at most one gate for the
        reset.
-     - signoff timing on the port paths in ``func``, and the early run in CI
-     - planned
+     - the early sign-off run (its sdc, constrained and exceptions checks in
+       both modes), and signoff port timing over a whole run (not run)
+     - partly passed (early run)
    * - R15
      - SLVT cells have the same area as LVT cells, so a delay-driven mapper
        takes them freely and can pass the 32% limit.
      - moderate
      - Synthesis bars SLVT, repair may use it, SLVT cells with positive slack
        return to LVT after routing, and the share is recorded per stage.
-     - the SLVT-share script on the placed and routed designs
-     - planned
+     - synthesis with SLVT barred (``SYNTH_DONT_USE`` in the Makefile), the
+       flow's report of 1.7 to 2.9% SLVT after placement, and the SLVT-share
+       script on the placed and routed designs (not written)
+     - partly passed (first placement)
    * - R16
      - 600.0 and 1000.0 share a binary exponent but need a different digit
        count, so the digit-count adjust takes three cycles, not one, and at
        16 bits the schedule reaches about 43 cycles.
      - moderate
-     - The budget shows 36 of 40 cycles at 24 bits, and the bounds of 40 and
-       80 cycles hold at the width that the first synthesis sets.
-     - ``model/rcu_model.py`` (schedule of each case), and the latency goals
+     - The schedule gives the adjust three cycles and holds the bounds of 40
+       and 80 at the chosen width. At ``SLICE_BITS`` = 20 it takes 38 of 40
+       cycles, and 72 of 80 with a recheck.
+     - ``model/datapath.py`` (schedule of each case), and the latency goals
        in every whole bench run
-     - planned
+     - passed (latency goals)
    * - S1
      - At power-on the service domain's request flop can come up at 1 before
        ``svc_rst_n`` has acted, and the core would perform an access nobody
@@ -184,8 +208,8 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - The core side takes the raw ``svc_rst_n`` through ``rcu_sync`` and
        ignores the crossing while it shows the service domain in reset, and
        ``rst_n`` puts it in that state.
-     - svc_reset, with a power-on sequence in which the request flop starts
-       at 1
+     - a unit bench of the register path (not in the repository), and
+       signoff's gate-level runs from an all-ones start (not run)
      - planned
    * - S2
      - A CMD that the core had already performed, held through
@@ -195,16 +219,16 @@ is ``model/rcu_model.py`` with its self-check ``model/selfcheck.py``. Status
      - CMD carries the word index and INDEX is removed, so a repeated command
        reaches the same word with the same data.
      - svc_reset, with a CMD held through the reset after the core took it,
-       and regmap, with 0x0010 unmapped
-     - planned
+       which writes its own word and no other, and regmap, with 0x0010 unmapped
+     - passed (svc_reset, regmap)
    * - S3
      - Which table words a conversion read, and so its table error and the
        error counts, depended on whether it rechecked, and was left
        undefined.
      - moderate
-     - Every conversion that uses the table reads both words of its entry,
-       the residual reads none, and the recheck window is specified in the
-       model.
-     - ecc, with an uncorrectable low word under a conversion that does not
-       recheck, and ``model/rcu_model.py``
-     - planned
+     - Every conversion that uses the table reads both words of its entry.
+       No residual product is formed, so exactness reads no word, and the
+       recheck window is given in bits of the product in the block plan.
+     - ecc, in which a double error in a high word and one in a low word each
+       give ``rsp_table_err``
+     - passed (ecc)

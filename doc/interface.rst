@@ -245,10 +245,11 @@ its words are given in the block plan.
 Latency
 -------
 
-Latency is counted in ``clk`` cycles from the edge that transfers a request to
-the first cycle in which ``rsp_valid`` is high with its result. At
-``SLICE_BITS`` = 24 it is at most 40 cycles for a conversion without a recheck
-and at most 80 cycles for one with a recheck. The bounds apply only while
+Latency counts the ``clk`` edges from the one that takes the request
+(``req_valid`` and ``req_ready`` both high) to the one that raises
+``rsp_valid`` with its result. It is at most 40 for a conversion without a
+recheck and at most 80 for one with a recheck. The schedule behind these
+bounds is in the block plan. The bounds apply only while
 ``rsp_ready`` is never held low, because a waiting result delays the next
 conversion by as long as it waits. The testbench therefore reports latency
 only for runs that keep ``rsp_ready`` high, with rechecked cases reported
@@ -274,11 +275,13 @@ An access is a four-phase handshake on ``svc_clk``:
 ID, STATUS, DATA0 to DATA3 and unmapped addresses answer at the edge after the
 one that samples ``reg_req``. CTRL, ERRORS and CMD cross to the core domain,
 one access at a time, and answer a few ``svc_clk`` cycles later. While the
-core domain is in reset they wait without ``reg_ack``.
+core domain is in reset they wait without ``reg_ack``, apart from the case of
+``rst_n`` that the reset table gives.
 
-No register has a side effect on a read, and every write leaves the same state
-when it is repeated. An access that a reset causes to be performed twice
-therefore has the same outcome as one performed once.
+No register has a side effect on a read. A core-domain access that meets
+either reset can be performed twice, as the reset table gives. This is
+harmless for CMD, which carries its word index, so a repeated command writes
+or reads the same word.
 
 Register map
 ------------
@@ -286,8 +289,8 @@ Register map
 Registers are 32 bits wide at byte addresses on ``reg_addr``. Only the exact
 addresses in the table are mapped. Every other address, 0x0010 and any address
 that is not a multiple of four among them, reads 0, ignores writes and is
-acknowledged from the service domain. Bits not listed read 0 and ignore
-writes.
+acknowledged from the service domain. Reserved bits read 0 and ignore writes,
+and a read of a write-only register returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -304,27 +307,28 @@ writes.
      - RO
      - service
      - constant
-     - [7:0] revision (1), [15:8] ``SLICE_BITS``. It reads 0x0000_1801 at
-       ``SLICE_BITS`` = 24.
+     - [7:0] revision (1), [15:8] ``SLICE_BITS``, [31:16] reserved. It reads
+       0x0000_1401 at ``SLICE_BITS`` = 20.
    * - 0x0004
      - STATUS
      - RO
      - service
      - none, live state
-     - [0] core domain in reset, [1] core-domain access in flight
+     - [0] core domain in reset, [1] core-domain access in flight, [31:2]
+       reserved
    * - 0x0008
      - CTRL
      - RW
      - core
      - 0 by ``rst_n``
-     - [0] TABLE_VALID
+     - [0] TABLE_VALID, [31:1] reserved
    * - 0x000C
      - ERRORS
      - RO
      - core
      - 0 by ``rst_n``
      - [7:0] corrected count, [15:8] uncorrectable count, [26:16] word index
-       of the last error
+       of the last error, [31:27] reserved
    * - 0x0014
      - DATA0
      - RW
@@ -354,12 +358,14 @@ writes.
      - WO
      - core
      - none
-     - [1:0] command, [26:16] word index 0 to 1279. It reads 0.
+     - [1:0] command, [26:16] word index 0 to 1279
 
 STATUS bit 0 follows the core domain's reset through a two-flop synchroniser,
 so it lags the core by two or three ``svc_clk`` cycles. Bit 1 is set when a
 core-domain access starts and clears when its crossing has returned to idle.
-A new core-domain access waits while bit 1 is high.
+It also reads 1 after ``svc_rst_n`` while the core finishes a command that it
+had taken before the reset. A new core-domain access waits while bit 1 is
+high.
 
 Both error counts saturate at 255. The word index is updated on every error,
 corrected or not, also once the counts have saturated. A read of ERRORS
@@ -390,8 +396,9 @@ CMD[26:16]. The staging word is DATA3 to DATA0, bits 127 to 0.
        DATA0 to DATA3
 
 A command with an index above 1279 does nothing. Every CMD write is
-acknowledged, and ``reg_ack`` rises only after the command is complete, with
-the SRAM written or DATA0 to DATA3 loaded. CMD 3 never changes the error
+acknowledged, and ``reg_ack`` rises only after the command is complete. The
+SRAM is then written, and after CMD 3 DATA0 to DATA3 hold the word read from
+the edge that raises ``reg_ack``. CMD 3 never changes the error
 counts. Words 1,252 to 1,279 can be written and read, although no conversion
 reads them.
 
@@ -427,7 +434,8 @@ assertion and release. Hold it low for at least four cycles of its clock with
 the clock running. The core domain enters reset two or three ``clk`` edges
 after ``rst_n`` falls and leaves it two or three edges after ``rst_n`` rises.
 The service domain behaves the same on ``svc_clk``. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. The result fields have no reset, and
+only ``rsp_valid`` qualifies them.
 
 .. list-table::
    :header-rows: 1
@@ -437,16 +445,19 @@ while the logic behind it is in reset.
      - Effect
    * - ``rst_n`` low alone
      - ``req_ready`` and ``rsp_valid`` fall in the cycle in which the core
-       domain enters reset. The conversion in flight is aborted, including a
-       request taken at the edge before that cycle, and a result not yet
-       taken is dropped. No result is returned for them. TABLE_VALID and
-       ERRORS are cleared, and the SRAM contents are kept.
-       Core-domain register accesses wait without ``reg_ack``, and STATUS bit
-       0 shows the core in reset. A request offered in the first cycle after
-       the reset ends is taken, then or later, and converts normally (with a
-       table error until TABLE_VALID is set again).
+       domain enters reset, two synchroniser stages after ``rst_n`` falls, so
+       both are low within four ``clk`` edges of it. The conversion in flight
+       is aborted, including a request taken at the edge before that cycle,
+       and a result not yet taken is dropped. No result is returned for them.
+       TABLE_VALID and ERRORS are cleared, and the SRAM contents are kept.
+       Core-domain register accesses wait without ``reg_ack``, except one
+       that the core completed just before the reset (see below), and STATUS
+       bit 0 shows the core in reset. A request offered in the first cycle
+       after the reset ends is taken, then or later, and converts normally
+       (with a table error until TABLE_VALID is set again).
    * - ``svc_rst_n`` low alone
-     - The register port is idle with ``reg_ack`` low, and the crossing's
+     - The register port is idle with ``reg_ack`` low within four
+       ``svc_clk`` edges of ``svc_rst_n`` falling, and the crossing's
        service-side control is cleared. DATA0 to DATA3 are kept. Conversions go
        on, TABLE_VALID and the table are kept, and the core finishes any
        command it has already taken.
@@ -459,10 +470,17 @@ while the logic behind it is in reset.
      - The access is not performed. A command that the core had already taken
        is completed in the SRAM, but a CMD 3 then leaves DATA0 to DATA3
        unchanged.
-   * - Core-domain access not yet acknowledged when ``rst_n`` falls
-     - The access waits and is performed after the core domain leaves reset.
-       It may also have been performed before the reset, and a read then
-       returns the values after the reset.
+   * - Core-domain access in flight when ``rst_n`` falls
+     - An access still without ``reg_ack`` when the core domain leaves reset
+       is performed then, and a read returns the values after the reset. It
+       may also have been performed before the reset. An access that the core
+       completed just before the reset can be acknowledged within a few
+       cycles of ``rst_n`` falling and still be performed again after the
+       reset, because the core still sees its request. A CTRL write
+       acknowledged this way can be applied again after the reset, so
+       TABLE_VALID can read 1, and a CTRL or ERRORS read acknowledged this way
+       returns undefined data. A repeated CMD reaches the same word with the
+       same data.
    * - Power-on, both resets low
      - The order of release is free. DATA0 to DATA3 and the SRAMs are
        undefined, and the table must be loaded. The core side of the crossing

@@ -10,11 +10,12 @@ table-error bit. One conversion runs at a time on a single iterative
 multiplier, and five 256x128 SRAMs hold a table of powers of ten that the
 service processor loads through a 32-bit register port at power-on.
 
-The block is hardened flat as ``talsi_rcu`` in ASAP7 at 850 MHz. It has about
-48,000 standard cells (an estimate, set at the first synthesis) and five
-``fakeram_256x128`` macros. This plan follows the Talsi-RCU block
-implementation specification. The ports, the register map, the resets and the
-rules for colliding requests are given in the Talsi-RCU interface document.
+The block is hardened flat as ``talsi_rcu`` in ASAP7 at 850 MHz, with five
+``fakeram_256x128`` macros. The specification estimated about 48,000
+standard cells, and the first synthesis gave 61,880 at ``SLICE_BITS`` = 20.
+This plan follows the Talsi-RCU block implementation specification. The
+ports, the register map, the resets and the rules for colliding requests are
+given in the Talsi-RCU interface document.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -35,8 +36,9 @@ rules for colliding requests are given in the Talsi-RCU interface document.
    * - Modes
      - ``func``, and ``shift`` (full-scan shift at 100 MHz through eight
        balanced chains)
-   * - Latency at ``SLICE_BITS`` = 24
-     - at most 40 cycles, or 80 cycles with a recheck
+   * - Latency
+     - at most 40 cycles, or 80 cycles with a recheck, at the chosen
+       ``SLICE_BITS``
    * - Threshold voltage
      - SLVT on at most 32% of instances, LVT unrestricted
    * - Static IR drop
@@ -349,8 +351,8 @@ Every unit is one module in its own file under ``rtl/``.
        bits
    * - Rounding
      - ``rcu_round``
-     - round decision in all five directions, recheck window, tie residual,
-       exactness, preferred exponent, flags
+     - round decision in all five directions, recheck window, exactness
+       from the exponents, preferred exponent, flags
    * - Pack
      - ``rcu_pack``
      - result fields, specials and default NaNs
@@ -375,15 +377,19 @@ Multiplier and pass
 -------------------
 
 The multiplier holds a 128-bit multiplicand and retires one multiplier slice
-of ``SLICE_BITS`` bits per pass. Radix-4 Booth recoding turns a 24-bit slice
-into 12 digits, each selecting 0, 1 or 2 times the multiplicand with a sign.
-The 12 partial products and the two accumulator rows make 14 rows, which
-full adders reduce to two in six levels (14, 10, 7, 5, 4, 3, 2 rows). The two
-new rows shift right by ``SLICE_BITS`` into the accumulator. The bits that
-leave it are resolved by an adder of ``SLICE_BITS`` bits with a carried bit,
-so the low part of the product stays exact for the rounding window. A load
-starts the accumulator at an addend, which the rounding and residual steps
-use.
+of ``SLICE_BITS`` bits per pass, and ``SLICE_BITS`` is 20. Radix-4 Booth
+recoding turns the slice into ten digits, each selecting 0, 1 or 2 times the
+multiplicand with a sign, and each partial product carries the negation
+increment of the one below it. The two accumulator rows come straight from
+registers, so one full-adder level merges them with the last digit's
+increment while the digits are selected, which adds no delay to the pass. The
+ten partial products and those two rows make twelve rows, which three levels
+of 4:2 compressors reduce to two (12, 6, 4 and 2 rows). The two new rows
+shift right by ``SLICE_BITS`` into the accumulator. The bits that leave it
+are resolved one pass later, off the pass path, by an adder of
+``SLICE_BITS`` bits with a carried bit, so the low part of the product stays
+exact for the rounding window. A load starts the accumulator at an addend,
+which the coefficient combination and the recheck use.
 
 A pass is one cycle and is never split, because the pass count sets the
 latency that the FPU's scheduler assumes. It contains the Booth selection, the
@@ -392,39 +398,56 @@ least N with N x ``SLICE_BITS`` > b + 1, followed by two resolver cycles.
 
 .. list-table:: Pass figures by slice width
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - ``SLICE_BITS``
      - 16
-     - 24 (planned)
+     - 20 (chosen)
+     - 24
      - 28
    * - Booth digits per pass
      - 8
+     - 10
      - 12
      - 14
-   * - Rows into the reduction
+   * - Rows into the compressors
      - 10
+     - 12
      - 14
      - 16
-   * - Full-adder levels
-     - 5
-     - 6
-     - 6
+   * - Levels of 4:2 compressors
+     - 3
+     - 3
+     - 3
+     - 3
    * - Passes for 10^j (50 bits)
      - 4
+     - 3
      - 3
      - 2
    * - Passes for a significand (113 bits)
      - 8
+     - 6
      - 5
      - 5
+   * - Worst latency, and with a recheck (cycles)
+     - 43, 83
+     - 38, 72
+     - 36, 68
+     - 35, 65
 
 The cycle leaves 1.146 ns at SS after the 30 ps uncertainty, which is roughly
-25 to 30 gate levels. Booth selection (about three levels) and six full-adder
-levels (about twelve) use about half of them, by this estimate. The rest goes to the wiring of each slice across
-128 columns and to the feedback from the accumulator, which is the tightest
-path in the block. The final ``SLICE_BITS`` is set at the first synthesis,
-within the legal range of 16 to 28.
+25 to 30 gate levels. The pass holds the Booth selection and three compressor
+levels of three XOR delays each. The rest goes to the wiring of each slice
+across 128 columns and to the feedback from the accumulator. At width 24 the
+pass met timing in the first placement, and most failing paths started at
+the table's read register (run record "First placement at width 24").
+
+``SLICE_BITS`` was set from the first synthesis at four widths (run record
+"Slice width from the first synthesis"), whose latencies are in the table
+above. At 16 bits the schedule exceeds both bounds, and at 18 bits it meets
+the bound of 40 with no cycle to spare, so any stage added for timing would
+break it. Width 20 leaves two cycles and has fewer cells than 24.
 
 Read path
 ---------
@@ -442,67 +465,147 @@ path.
 Cycle schedule
 --------------
 
-At ``SLICE_BITS`` = 24 a binary-to-decimal conversion without a recheck takes
-36 cycles against the bound of 40.
+The schedule below is the one that the datapath model prints for each
+request (``python3 model/datapath.py --schedule DIR OPERAND RND``) at
+``SLICE_BITS`` = 20. Cycle 0 is the first cycle after the request handshake,
+and the latency is the last cycle plus one. A product runs from the cycle
+that loads it to the cycle in which its resolved high part is valid, which
+also loads the next product, so adjacent steps share a cycle. In binary to
+decimal the reciprocal product starts while the window is decided, and a
+recheck replaces it.
 
-.. list-table:: Binary to decimal at 24 bits
+.. list-table:: Cycle schedule at 20 bits
    :header-rows: 1
-   :widths: 80 20
+   :widths: 60 20 20
 
    * - Step
-     - Cycles
-   * - Accept, unpack and normalise
-     - 2
-   * - Exponent estimate and table address
+     - Binary to decimal
+     - Decimal to binary
+   * - Unpack or DPD decode
+     - 0
+     - 0
+   * - Order of rules, estimate first stage
      - 1
-   * - SRAM read and ECC correction
+     - 1
+   * - Estimate second stage, low word read
      - 2
-   * - Entry times 10^j (3 passes), resolve and normalise
-     - 5
-   * - Significand times scale (5 passes) and resolve
-     - 7
-   * - Digit-count adjust (times 10 on the unrounded product), rounding, and
-       the carry from 10^34 to 10^33 with q + 1
+     - 2
+   * - High word read
      - 3
-   * - Binary to 34 BCD digits (split by a reciprocal of 10^17,
-       back-multiply, digit extraction)
-     - 14
-   * - Trailing-zero strip, DPD encoding, pack
-     - 2
-   * - Total
-     - 36
+     - 3
+   * - ECC correction of both words
+     - 4 to 5
+     - 4 to 5
+   * - BCD to binary of the two 17-digit halves
+     -
+     - 2 to 6
+   * - High half times 10^17 plus the low half (3 passes)
+     -
+     - 6 to 10
+   * - Entry times 10^j (3 passes)
+     - 5 to 11
+     - 10 to 16
+   * - Significand times scale (6 passes)
+     - 11 to 20
+     - 16 to 25
+   * - Extraction, digit-count adjust (times 10 on the unrounded product)
+       and window decision
+     - 20 to 23
+     -
+   * - Leading-bit location, extraction and window decision
+     -
+     - 25 to 28
+   * - Integer part times the reciprocal of 10^17 (6 passes)
+     - 21 to 30
+     -
+   * - Extraction of the 34 BCD digits
+     - 30 to 36
+     -
+   * - Increment (with the carry from 10^34 to 10^33 and q + 1),
+       trailing-zero strip, DPD encoding, pack
+     - 36 to 37
+     -
+   * - Result register loaded
+     - 37
+     - 28
+   * - Latency
+     - 38
+     - 29
+   * - Recheck, for a product in the first window
+     - 23 to 57
+     - 28 to 62
+   * - Latency with a recheck
+     - 72
+     - 63
 
-A decimal-to-binary conversion takes about 26 cycles, because its BCD to
-binary conversion runs on the array while the table is read. A recheck comes
-after the first rounding and before the digit conversion, so it has 44 cycles
-(80 less 36) for the rerun with the low word, the second rounding and any
-residual product. The model prints the schedule of every test case and marks
-the cases that recheck.
+The recheck multiplies the low and the high word each by 10^j, then the
+significand by the low and the high half of the resulting 256-bit scale, and
+decides the window again. It adds 34 cycles in both directions, and in binary
+to decimal the digit steps follow it. A request that ends early has a
+latency of 3 cycles (reserved rounding code, special operand or TABLE_VALID
+at 0), 4 (decided by the estimator) or 7 (an uncorrectable word).
 
-The bounds of 40 and 80 cycles hold at whatever width the first synthesis
-sets. At 16 bits the same schedule needs six more passes and comes to about
-43 cycles, so a width below 24 also needs a shorter schedule. At 28 bits the
-power of ten takes one pass less.
+These figures are from the datapath model, and the bench measured the same
+worst cases on the RTL: 38 and 72 cycles binary to decimal, 29 and 63
+decimal to binary, against the bounds of 40 and 80. The case files mark the
+cases that recheck.
 
-Recheck and residual
---------------------
+Recheck and exactness
+---------------------
 
-The scale is built from the high word of the entry, so a product can lie just
-below its true value. When the product falls within the error bound of a
-rounding boundary, the scale and the product are computed again with the low
-word. The boundaries are the midpoints and also the representable values.
-Without the second kind, an exact result such as decimal 0.5 or binary 1E+35,
-computed through a truncated entry, would land just below its representable
-value, round wrongly in the directed modes and raise inexact in the others.
-The recheck window is specified in the model.
+The first product is formed from the top 128 bits of the entry, so it can lie
+just below the true value. The boundaries are the midpoints and also the
+representable values. Without the second kind, an exact result such as
+decimal 0.5 or binary 1E+35, computed through a truncated entry, would land
+just below its representable value, round wrongly in the directed modes and
+raise inexact in the others.
 
-When the window still holds a boundary after the recheck, one residual
-product on the array settles whether the value lies exactly on it. This is
-possible while the power of five in the residual is below 5^50 (5^49 has 114
-bits, so the product takes five passes). From 5^50 up no value lies on a
-boundary, so a product still inside the window rounds as it lies. The model's
-search over the continued-fraction approximations of every operand finds no
-value above a boundary by less than the truncation error.
+The window is given in bits of the product. The first product is short by
+less than 2^115 units of its last bit, and the recheck product by less than
+2^2. Ten times a product, after the digit-count adjust, is short by less than
+2^118 and 2^6. With boundaries every 2^w product bits, a product is in the
+window when its bits [w-1:0] are all zero or its bits [w-1:115] (118, or 2
+and 6 for the recheck) are all one. A product in the first window is formed
+again from both words of the entry, and the second window uses the recheck
+bounds, which come to about 2^-126 of a result unit.
+
+No residual product is formed, because exactness is decided from the
+operands' exponents. The scaled value is Y = X x 10^pi x 2^g in units of the
+result, where X is the operand's significand or coefficient, pi the power of
+ten applied (in decimal to binary, the operand's own exponent q) and g a
+known exponent. Boundaries lie every 2^-s units, with s = 1, or 2 in the top
+subnormal binade.
+
+.. list-table:: Exactness
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Power of ten
+     - Rule
+   * - pi >= 0
+     - Y is on a boundary's grid exactly when g + pi + tz(X) + s >= 0, where
+       tz(X) counts the trailing zero bits of X. This is decided before any
+       product, so an exact value never rechecks.
+   * - pi from -1 to -48
+     - Y x 2^s x 5^-pi is an integer, as is the boundary times the same
+       factor, and the recheck error times 2^s x 5^48 is below one. A product
+       still in the window after the recheck therefore lies on its boundary.
+   * - pi of -49 and below
+     - 5^49 exceeds every X, so no value lies on a boundary, and the product
+       rounds as it lies.
+
+One known weakness stays open. A product that is not on its boundary and is
+still in the window after the recheck rounds as it lies, which is right only
+if no value lies above a boundary by less than the recheck error. The
+model's boundary search (``model/search_boundaries.py``) finds no operand
+whose power of five is 5^50 or more within the table's truncation error above
+a boundary. With a
+flat bound of 2^-126 of a result unit it finds two binary operands,
+``0x19ad8a02d4e0f87673bfcba223e01a54`` and
+``0x19b0ec838a19369410afbe8aacd820e9``, 9.25e-39 of a unit above a boundary.
+The datapath converts both correctly, and both are recheck cases that pass,
+but the flat bound does not cover them, so for them the rule rests on the
+datapath's exact error.
 
 Table words per conversion
 --------------------------
@@ -527,8 +630,8 @@ counts therefore depend only on the operand and the table contents.
      - none
    * - Every other conversion, with or without a recheck
      - 2i and 2i+1
-   * - Residual exactness product (its power of five comes from constants)
-     - none
+
+The exactness decision reads no word, because it uses only the exponents.
 
 Floorplan
 =========
@@ -540,7 +643,7 @@ The outline is a rectangle twice as wide as tall, with the long edge to the
 south. It starts from 46% utilisation, counting cells, taps and macros over
 the core area.
 
-.. list-table:: Core size
+.. list-table:: Core size as planned
    :header-rows: 1
    :widths: 60 40
 
@@ -558,11 +661,10 @@ the core area.
      - 236 um
    * - Area left for cells after macros and pin channels
      - 18,726 um2, so the cells fill about 31% of it
-   * - Die size
-     - set at the first synthesis
 
-The cell area, and with it the core size, is set at the first synthesis, and
-the outline is frozen at RTL freeze.
+The first placement (width 24) took the synthesized area at 46% utilization
+and gave a die of 265.04 x 132.52 um (run record "First placement at width
+24"). The outline is fixed at RTL freeze, which has not been declared yet.
 
 Placement
 ---------
@@ -696,7 +798,8 @@ Every flop is replaced by an ``SDFH`` scan flop by an odb script after the
 floorplan, and stitched by location after global placement into eight chains
 that differ by at most one flop. The RTL ties ``scan_out`` low until then. The
 service-domain flops close one chain behind a ``DLLx1`` lockup latch. The
-chain length is set at the first synthesis.
+first placement (width 24) stitched 4,595 scan flops into eight chains of 574
+or 575.
 
 In ``shift`` both clocks run at 10 ns on one waveform and are timed together,
 with ``scan_en`` at 1. In ``func`` the scan flop's SI check stays timed with
@@ -731,30 +834,38 @@ gets a 10% derate, so every figure that rests on it is an estimate.
 Figures from the first synthesis
 ================================
 
-These figures are set at the first synthesis and then entered here.
-
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 24 30 26
 
    * - Figure
      - Planned
-     - First synthesis
+     - Measured
+     - Run record
    * - Standard cells
-     - about 48,000
-     - set at the first synthesis
-   * - Standard-cell area
-     - 5,800 um2
-     - set at the first synthesis
+     - about 48,000 (the specification's estimate)
+     - 61,880 at width 20
+     - Slice width from the first synthesis
+   * - Area
+     - 5,800 um2 of cells and 7,022 um2 of macros
+     - 14,305 um2 at width 20, SRAMs included
+     - Slice width from the first synthesis
    * - ``SLICE_BITS``
      - 24
-     - set at the first synthesis
+     - 20
+     - Slice width from the first synthesis
    * - Core size
      - 236 x 118 um
-     - set at the first synthesis
+     - the die less the flow's 2 um core margin
+     - First placement at width 24
    * - Die size
      - core plus margin
-     - set at the first synthesis
-   * - Flops per scan chain
+     - 265.04 x 132.52 um at width 24, from 46% utilization
+     - First placement at width 24
+   * - Scan flops per chain
      - (flops / 8)
-     - set at the first synthesis
+     - 574 or 575 (4,595 flops in eight chains) at width 24
+     - First placement at width 24
+
+The cell count moves little with the slice width, because the bulk lies
+outside the multiplier. The BCD converter alone has about 15,800 cells.

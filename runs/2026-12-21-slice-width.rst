@@ -59,9 +59,10 @@ size most does not hold for this RTL.
 Width 16 would come nearest 48,000 cells, but its schedule takes 43 cycles
 and 83 with a recheck, over the bounds of 40 and 80. Width 18 meets the bound
 with no cycle to spare, so any stage added for timing would break it.
-``SLICE_BITS`` is therefore set to 20: 38 cycles (72 with a recheck), 3,200
-cells fewer than at 24, and a pass of ten Booth digits, whose twelve rows
-reduce in one full-adder level less than the fourteen rows at 24.
+``SLICE_BITS`` is therefore set to 20: 38 cycles (72 with a recheck) and
+3,200 cells fewer than at 24. The pass keeps its depth: as built, one
+full-adder level and three levels of 4:2 compressors reduce the rows at every
+width from 16 to 28.
 
 The bench's twelve runs passed at 20 on the RTL of that commit (Verilator,
 optimisation off, bench of the same date), with ``FIGURE latency_cycles 38``
