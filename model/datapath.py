@@ -574,7 +574,8 @@ def schedule(trace):
         step("result", 6, 6)
         return steps
     if trace.direction == DIR_BIN_TO_DEC:
-        start = 5
+        # The corrected high word is registered before the entry scale starts
+        start = 6
     else:
         # The coefficient halves from the converter are combined on the array
         converted = 2 + BCD_TO_BINARY_CYCLES

@@ -140,6 +140,7 @@ module rcu_control
     READ_HIGH,
     WAIT_LOW,
     WAIT_HIGH,
+    START_SCALE,
     WAIT_COEFFICIENT,
     WAIT_PRODUCT,
     LOAD_LOW_SCALE,
@@ -354,7 +355,9 @@ module rcu_control
         end
       end
 
+      // The estimator's last stage forms the entry's binary exponent
       READ_HIGH: begin
+        estimate_advance = 1'b1;
         table_rd_en = 1'b1;
         table_rd_word = {entry, 1'b0};
         state_next = WAIT_LOW;
@@ -365,16 +368,14 @@ module rcu_control
         state_next = WAIT_HIGH;
       end
 
-      // Scale the entry by 10^j, or first combine the two halves of the coefficient
+      // Register the corrected high word, or first combine the two halves of the coefficient
       WAIT_HIGH: begin
         load_high_word = 1'b1;
         if (read_fail | table_rd_fail) begin
           state_next = DELIVER;
         end
         else if (!dir_q) begin
-          start_product = 1'b1;
-          start_select = SELECT_ENTRY_SCALE;
-          state_next = WAIT_PRODUCT;
+          state_next = START_SCALE;
         end
         else if (binary_done | coefficient_ready) begin
           start_product = 1'b1;
@@ -384,6 +385,13 @@ module rcu_control
         else begin
           state_next = WAIT_COEFFICIENT;
         end
+      end
+
+      // Scale the entry by 10^j from both registered words
+      START_SCALE: begin
+        start_product = 1'b1;
+        start_select = SELECT_ENTRY_SCALE;
+        state_next = WAIT_PRODUCT;
       end
 
       // Start the entry scale in the cycle the coefficient's resolve starts

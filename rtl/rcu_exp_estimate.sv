@@ -31,8 +31,10 @@ module rcu_exp_estimate (
   logic signed [14:0] adjusted_exponent_q;
   logic               to_binary_q;
   logic signed [31:0] entry_exponent_wide;
+  logic signed [31:0] entry_high_product;
+  logic signed [31:0] entry_low_product;
 
-  // Gate both stages together, because the fields stay put for a conversion
+  // Gate the three stages together, because the fields stay put for a conversion
   rcu_clock_gate estimate_gate (
     .clk         (clk),
     .enable      (advance),
@@ -57,12 +59,27 @@ module rcu_exp_estimate (
     certain_underflow <= to_binary & (adjusted_exponent <= -15'sd4967);
   end
 
-  // Power of ten and the binary exponent of the entry, E_k = floor(16k * log2(10)) with k = i - 313
-  assign entry_exponent_wide = signed'({22'd0, entry}) * LOG2_TEN16 + ENTRY_EXPONENT_OFFSET;
-
+  // Power of ten, and the binary exponent of the entry E_k = floor(16k * log2(10)) with k = i - 313.
+  // E_k is needed only when the first product is placed, so its product takes two stages.
   always_ff @(posedge estimate_clk) begin
     power <= to_binary_q ? 14'(adjusted_exponent_q - 15'sd33) : 14'sd32 - decimal_estimate;
     small_power <= to_binary_q ? 4'(adjusted_exponent_q - 15'sd33) : 4'(14'sd32 - decimal_estimate);
+    entry_high_product <= signed'({27'd0, entry[9:5]}) * LOG2_TEN16;
+    entry_low_product <= signed'({27'd0, entry[4:0]}) * LOG2_TEN16 + ENTRY_EXPONENT_OFFSET;
+  end
+
+  // Add the partial products
+  rcu_adder #(
+    .WIDTH (32)
+  ) entry_exponent_adder (
+    .first     (entry_high_product <<< 5),
+    .second    (entry_low_product),
+    .carry_in  (1'b0),
+    .sum       (entry_exponent_wide),
+    .carry_out ()
+  );
+
+  always_ff @(posedge estimate_clk) begin
     entry_exponent <= entry_exponent_wide[30:15];
   end
 

@@ -71,7 +71,6 @@ module rcu_operands
   logic [119:0]  high_word;
   logic [119:0]  low_product;
   logic [127:0]  high_scale;
-  logic [119:0]  current_high_word;
   logic [177:0]  short_product;
   logic [5:0]    bit_count;
   logic [5:0]    shift_now;
@@ -79,7 +78,6 @@ module rcu_operands
   logic [1:0]    source;
   logic [177:0]  shift_source;
   logic [127:0]  normalized;
-  logic [6:0]    zeros_next;
   logic [127:0]  reversed;
   logic [112:0]  operand_next;
   logic          operand_enable;
@@ -143,9 +141,13 @@ module rcu_operands
     end
   end
 
-  // Count the trailing zeros of the operand as it is loaded, as leading zeros of the reversed bits
+  always_ff @(posedge operand_clk) begin
+    operand <= operand_next;
+  end
+
+  // Count the trailing zeros of the operand, as leading zeros of the reversed bits
   for (genvar b = 0; b < 113; b++) begin : g_reverse
-    assign reversed[127-b] = operand_next[b];
+    assign reversed[127-b] = operand[b];
   end
 
   assign reversed[14:0] = '0;
@@ -155,13 +157,8 @@ module rcu_operands
   ) trailing_zeros (
     .bits  (reversed),
     .zero  (),
-    .count (zeros_next)
+    .count (operand_zeros)
   );
-
-  always_ff @(posedge operand_clk) begin
-    operand <= operand_next;
-    operand_zeros <= zeros_next;
-  end
 
   // Hold the entry words
   always_ff @(posedge low_word_clk) begin
@@ -171,9 +168,6 @@ module rcu_operands
   always_ff @(posedge high_word_clk) begin
     high_word <= table_data;
   end
-
-  // Take the high word straight from the table in the cycle it arrives
-  assign current_high_word = load_high_word ? table_data : high_word;
 
   // Reassemble the products of the array
   assign short_product = {resolved[177-SHORT_LOW:0], low_bits[143 -: SHORT_LOW]};
@@ -250,7 +244,7 @@ module rcu_operands
     addend = '0;
     case (select)
       SELECT_ENTRY_SCALE: begin
-        multiplicand = {current_high_word, low_word[119:112]};
+        multiplicand = {high_word, low_word[119:112]};
         multiplier = 128'(ten_power);
       end
       SELECT_FIRST: begin

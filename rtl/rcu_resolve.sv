@@ -12,22 +12,20 @@ module rcu_resolve (
   output logic         done
 );
 
-  logic         first_clk;
-  logic         second_clk;
-  logic         first_valid_q;
-  logic [63:0]  lower_q;
-  logic         lower_carry_q;
-  logic         lower_ones_q;
-  logic         low_carry_q;
-  logic [63:0]  upper_sum_q;
-  logic [63:0]  upper_carry_q;
-  logic [63:0]  lower_next;
-  logic         lower_carry_next;
-  logic [63:0]  lower_final;
-  logic         middle_carry;
-  logic [63:0]  upper_next;
-  logic [127:0] high_q;
-  logic         done_q;
+  localparam int BLOCK_BITS = 16;
+  localparam int BLOCKS = 128 / BLOCK_BITS;
+
+  logic                  first_clk;
+  logic                  second_clk;
+  logic                  first_valid_q;
+  logic [BLOCK_BITS-1:0] block_sum_q [BLOCKS];
+  logic [BLOCKS-1:0]     block_generate_q;
+  logic [BLOCKS-1:0]     block_propagate_q;
+  logic                  low_carry_q;
+  logic [BLOCKS:0]       block_carry;
+  logic [127:0]          high_next;
+  logic [127:0]          high_q;
+  logic                  done_q;
 
   // Gate each stage by its valid
   rcu_clock_gate u_first_gate (
@@ -44,44 +42,65 @@ module rcu_resolve (
     .gated_clk   (second_clk)
   );
 
-  // Add the lower half of the rows.
-  // Bits 128 and 129 of the rows are dropped: they hold the accumulator
-  // bias of 2^129 and its overflow, never part of the product.
-  rcu_adder #(.WIDTH(64)) u_lower_adder (
-    .first     (sum_row[63:0]),
-    .second    (carry_row[63:0]),
-    .carry_in  (1'b0),
-    .sum       (lower_next),
-    .carry_out (lower_carry_next)
-  );
+  // Add the rows in independent blocks of 16 bits.
+  // No carry crosses a block in this stage, so the longest carry chain
+  // stays at one block even where synthesis trades depth for area. Bits
+  // 128 and 129 hold the accumulator bias of 2^129 and are dropped.
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+    logic [BLOCK_BITS-1:0] first;
+    logic [BLOCK_BITS-1:0] second;
+    logic [BLOCK_BITS-1:0] sum;
+    logic                  carry_out;
 
-  // Register the pending carry alone and add it in the second stage.
-  // It comes late through the multiplier's slice adder, and the lower
-  // sum is all ones exactly when the rows have no common bit there.
-  always_ff @(posedge first_clk) begin
-    lower_q <= lower_next;
-    lower_carry_q <= lower_carry_next;
-    lower_ones_q <= &(sum_row[63:0] ^ carry_row[63:0]);
-    low_carry_q <= low_carry;
-    upper_sum_q <= sum_row[127:64];
-    upper_carry_q <= carry_row[127:64];
+    assign first = sum_row[BLOCK_BITS*k +: BLOCK_BITS];
+    assign second = carry_row[BLOCK_BITS*k +: BLOCK_BITS];
+
+    rcu_adder #(.WIDTH(BLOCK_BITS)) u_block_adder (
+      .first     (first),
+      .second    (second),
+      .carry_in  (1'b0),
+      .sum       (sum),
+      .carry_out (carry_out)
+    );
+
+    // Register the block sum, its carry out and whether a carry in passes
+    always_ff @(posedge first_clk) begin
+      block_sum_q[k] <= sum;
+      block_generate_q[k] <= carry_out;
+      block_propagate_q[k] <= &(first ^ second);
+    end
   end
 
-  // Add the pending carry to the lower half
-  assign lower_final = lower_q + 64'(low_carry_q);
-  assign middle_carry = lower_carry_q | (low_carry_q & lower_ones_q);
+  // Register the pending carry alone, because it comes late through the
+  // multiplier's slice adder
+  always_ff @(posedge first_clk) begin
+    low_carry_q <= low_carry;
+  end
 
-  // Add the upper half, dropping the carry beyond 2^128
-  rcu_adder #(.WIDTH(64)) u_upper_adder (
-    .first     (upper_sum_q),
-    .second    (upper_carry_q),
-    .carry_in  (middle_carry),
-    .sum       (upper_next),
-    .carry_out ()
-  );
+  // Pass the carries between blocks, starting from the pending carry
+  assign block_carry[0] = low_carry_q;
+
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_carry
+    assign block_carry[k+1] = block_generate_q[k] | (block_propagate_q[k] & block_carry[k]);
+  end
+
+  // Increment each block sum by its carry in.
+  // A bit flips when the carry in is set and every bit below it in the
+  // block is one.
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_increment
+    logic [BLOCK_BITS-1:0] ones_below;
+
+    assign ones_below[0] = 1'b1;
+
+    for (genvar i = 1; i < BLOCK_BITS; i++) begin : g_bit
+      assign ones_below[i] = &block_sum_q[k][i-1:0];
+    end
+
+    assign high_next[BLOCK_BITS*k +: BLOCK_BITS] = block_sum_q[k] ^ ({BLOCK_BITS{block_carry[k]}} & ones_below);
+  end
 
   always_ff @(posedge second_clk) begin
-    high_q <= {upper_next, lower_final};
+    high_q <= high_next;
   end
 
   // Track the two stages

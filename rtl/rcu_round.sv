@@ -70,17 +70,17 @@ module rcu_round
   logic signed [16:0] ulp_exponent;
 
   // extract
-  logic [240:0]       all_ones;
-  logic [240:0]       fraction_mask;
-  logic [240:0]       fraction;
-  logic [244:0]       tenfold;
+  logic [8:0]         align_shift;
+  logic [243:0]       fraction;
+  logic [247:0]       tenfold;
   logic               at_least_ten_33;
+  logic [8:0]         window_start;
+  logic [8:0]         window_start_adjusted;
+  logic [8:0]         window_end;
 
   // decide
-  logic [7:0]         grid;
-  logic [6:0]         window_bits;
-  logic [240:0]       below_mask;
-  logic [240:0]       ones_mask;
+  logic [8:0]         ones_start;
+  logic [243:0]       ones_mask;
   logic               below_nonzero;
   logic               top_ones;
   logic               window;
@@ -101,25 +101,43 @@ module rcu_round
   logic               round_away;
   logic               fine_away;
   logic               reaches_normal;
+  logic [113:0]       integer_up;
+  logic [113:0]       rounded_up;
+  logic signed [16:0] ulp_up;
+  logic               too_large_keep;
+  logic               too_large_up;
 
   // finish
   logic               finish_clk;
   logic [135:0]       combined;
   logic [33:0]        nine;
-  logic [33:0]        zero_digit;
   logic [33:0]        carry_in;
   logic [135:0]       incremented;
   logic               past_limit;
   logic [135:0]       renormalized;
   logic signed [13:0] renormalized_exponent;
+  logic [33:0]        trailing_match;
+  logic [33:0]        digit_nine;
+  logic [33:0]        digit_zero;
+  logic [33:0]        match_digit;
+  logic               match_last;
+  logic               last_nine;
+  logic               last_zero;
+  logic               all_nines;
+  logic signed [13:0] exponent_keep;
+  logic signed [13:0] exponent_up;
+  logic [5:0]         strip_limit_next;
+  logic [5:0]         strip_limit_up_next;
+  logic [5:0]         strip_limit;
+  logic [5:0]         strip_limit_up;
   logic [5:0]         trailing_digits;
   logic [5:0]         strip_next;
   logic [135:0]       finish_digits;
   logic signed [13:0] finish_exponent;
   logic [5:0]         strip;
-  logic [113:0]       rounded;
-  logic signed [16:0] final_ulp;
-  logic               too_large;
+  logic               round_carry;
+  logic [14:0]        biased_keep;
+  logic [14:0]        biased_up;
   logic               tiny;
 
   // Gate each step's registers
@@ -203,11 +221,13 @@ module rcu_round
     end
   end
 
-  // Split the product at the rounding position
-  assign all_ones = '1;
-  assign fraction_mask = ~(all_ones << position);
+  // Split the product at the rounding position. The fraction is kept
+  // left-aligned (its top bit at 243), so the times-ten step and the window
+  // test work on fixed bit positions instead of shifting by the position.
+  assign align_shift = 9'd244 - 9'(position);
+
   rcu_adder #(
-    .WIDTH (245)
+    .WIDTH (248)
   ) tenfold_adder (
     .first     ({1'b0, fraction, 3'd0}),
     .second    ({3'd0, fraction, 1'd0}),
@@ -231,40 +251,37 @@ module rcu_round
   always_ff @(posedge extract_clk) begin
     if (extract) begin
       integer_part <= 113'(product >> position);
-      fraction <= product & fraction_mask;
+      fraction <= 244'({3'd0, product} << align_shift);
+      window_start <= (recheck ? 9'd2 : 9'd115) + align_shift;
+      window_start_adjusted <= (recheck ? 9'd6 : 9'd118) + align_shift;
+      window_end <= (align_shift < 9'd2) ? 9'd241 + align_shift : (fine_grid ? 9'd242 : 9'd243);
       adjusted <= 1'b0;
       last_digit <= 4'd0;
     end
     else begin
       adjusted <= ~to_binary & ~at_least_ten_33;
       if (~to_binary & ~at_least_ten_33) begin
-        fraction <= tenfold[240:0] & fraction_mask;
-        last_digit <= 4'(tenfold >> position);
+        fraction <= tenfold[243:0];
+        last_digit <= tenfold[247:244];
       end
     end
   end
 
-  // Check the window below each boundary
-  assign grid = fine_grid ? position - 8'd2 : position - 8'd1;
+  // Check the window below each boundary: bits from the product's error
+  // bound (115, 118, 2 or 6 of the product) up to the grid, all zero or all one
+  assign ones_start = adjusted ? window_start_adjusted : window_start;
 
-  always_comb begin
-    case ({recheck, adjusted})
-      2'b00:   window_bits = 7'd115;
-      2'b01:   window_bits = 7'd118;
-      2'b10:   window_bits = 7'd2;
-      default: window_bits = 7'd6;
-    endcase
+  for (genvar b = 0; b < 244; b++) begin : g_window
+    assign ones_mask[b] = (9'(b) >= ones_start) & (9'(b) < window_end);
   end
 
-  assign below_mask = ~(all_ones << grid);
-  assign ones_mask = below_mask & (all_ones << window_bits);
-  assign below_nonzero = |(fraction & below_mask);
+  assign below_nonzero = fine_grid ? |fraction[241:0] : |fraction[242:0];
   assign top_ones = &(fraction | ~ones_mask);
   assign window = ~below_nonzero | top_ones;
 
   // Take the half and quarter bits
-  assign round_bits[1] = fraction[position-8'd1];
-  assign round_bits[0] = fine_grid ? fraction[position-8'd2] : 1'b0;
+  assign round_bits[1] = fraction[243];
+  assign round_bits[0] = fine_grid ? fraction[242] : 1'b0;
 
   // Decide whether the value is exactly on the boundary above the product.
   // A power of five 5^f with f >= 0 puts the value on the grid when
@@ -309,11 +326,37 @@ module rcu_round
 
   assign reaches_normal = (&integer_part[111:0]) & corrected_bits[1] & fine_away;
 
+  // Form the rounded-up binary significand beside the decision
+  rcu_adder #(
+    .WIDTH (113)
+  ) increment_adder (
+    .first     (integer_part),
+    .second    (113'd0),
+    .carry_in  (1'b1),
+    .sum       (integer_up[112:0]),
+    .carry_out (integer_up[113])
+  );
+
+  assign ulp_up = integer_up[113] ? ulp_exponent + 17'sd1 : ulp_exponent;
+
+  // Bound the strip by -q ahead of the finish, for q and for q + 1 after a renormalisation
+  assign strip_limit_next = (used_power <= 15'sd0) ? 6'd0 : (used_power >= 15'sd34) ? 6'd34 : 6'(used_power);
+  assign strip_limit_up_next = (used_power <= 15'sd1) ? 6'd0 : (used_power >= 15'sd35) ? 6'd34 : 6'(used_power - 15'sd1);
+
   always_ff @(posedge decide_clk) begin
+    exponent_keep <= decimal_exponent;
+    exponent_up <= decimal_exponent + 14'sd1;
+    strip_limit <= strip_limit_next;
+    strip_limit_up <= strip_limit_up_next;
     need_recheck <= window & ~boundary & ~recheck;
     increment <= carry | round_away;
     inexact <= half | sticky;
     tiny <= deep_tiny | (fine_grid & ~reaches_normal);
+    rounded_up <= integer_up;
+    too_large_keep <= early_overflow | (ulp_exponent > 17'sd16271);
+    too_large_up <= early_overflow | (ulp_up > 17'sd16271);
+    biased_keep <= 15'(ulp_exponent + 17'sd16495);
+    biased_up <= 15'(ulp_up + 17'sd16495);
   end
 
   assign decimal_exponent = 14'(-used_power);
@@ -323,7 +366,8 @@ module rcu_round
 
   for (genvar d = 0; d < 34; d++) begin : g_digit
     assign nine[d] = combined[4*d+3:4*d] == 4'd9;
-    assign zero_digit[d] = incremented[4*d+3:4*d] == 4'd0;
+    assign digit_nine[d] = digits[4*d+3:4*d] == 4'd9;
+    assign digit_zero[d] = digits[4*d+3:4*d] == 4'd0;
     if (d == 0) begin : g_lowest
       assign carry_in[d] = increment;
     end
@@ -334,27 +378,40 @@ module rcu_round
                                     nine[d] ? 4'd0 : combined[4*d+3:4*d] + 4'd1;
   end
 
-  // Renormalise a carry to 10^34 into 10^33 with q + 1
-  assign past_limit = increment & (&nine);
+  // Renormalise a carry to 10^34 into 10^33 with q + 1. Test the digits
+  // ahead of the append, so the adjust select stays off the carry test.
+  assign last_nine = last_digit == 4'd9;
+  assign last_zero = last_digit == 4'd0;
+  assign all_nines = adjusted ? (last_nine & (&digit_nine[32:0])) : (&digit_nine);
+  assign past_limit = increment & all_nines;
   assign renormalized = past_limit ? {4'd1, 132'd0} : incremented;
-  assign renormalized_exponent = past_limit ? decimal_exponent + 14'sd1 : decimal_exponent;
+  assign renormalized_exponent = past_limit ? exponent_up : exponent_keep;
 
-  // Strip trailing zeros of an exact result while q < 0
+  // Strip trailing zeros of an exact result while q < 0. An increment turns
+  // the trailing nines into zeros and the next digit nonzero, so count those
+  // on the digits before the increment to keep its carry off this path.
+  assign match_digit = increment ? digit_nine : digit_zero;
+  assign match_last = increment ? last_nine : last_zero;
+  assign trailing_match = adjusted ? {match_digit[32:0], match_last} : match_digit;
+
   always_comb begin
     trailing_digits = 6'd34;
     for (int d = 33; d >= 0; d--) begin
-      if (!zero_digit[d]) begin
+      if (!trailing_match[d]) begin
         trailing_digits = 6'(d);
       end
     end
   end
 
   always_comb begin
-    if (inexact | (renormalized_exponent >= 14'sd0)) begin
+    if (inexact) begin
       strip_next = 6'd0;
     end
-    else if (signed'({8'd0, trailing_digits}) > -renormalized_exponent) begin
-      strip_next = 6'(-renormalized_exponent);
+    else if (past_limit) begin
+      strip_next = strip_limit_up;
+    end
+    else if (trailing_digits > strip_limit) begin
+      strip_next = strip_limit;
     end
     else begin
       strip_next = trailing_digits;
@@ -371,20 +428,10 @@ module rcu_round
   assign dec_exponent = finish_exponent + 14'(signed'({1'b0, strip}));
 
   // Finish the binary result
-  rcu_adder #(
-    .WIDTH (113)
-  ) increment_adder (
-    .first     (integer_part),
-    .second    (113'd0),
-    .carry_in  (increment),
-    .sum       (rounded[112:0]),
-    .carry_out (rounded[113])
-  );
-  assign final_ulp = rounded[113] ? ulp_exponent + 17'sd1 : ulp_exponent;
-  assign too_large = early_overflow | (final_ulp > 17'sd16271);
-  assign bin_significand = rounded[113] ? {1'b1, 112'd0} : rounded[112:0];
-  assign bin_exponent = bin_significand[112] ? 15'(final_ulp + 17'sd16495) : 15'd0;
-  assign overflow = too_large;
+  assign round_carry = increment & rounded_up[113];
+  assign bin_significand = round_carry ? {1'b1, 112'd0} : increment ? rounded_up[112:0] : integer_part;
+  assign bin_exponent = ~bin_significand[112] ? 15'd0 : round_carry ? biased_up : biased_keep;
+  assign overflow = increment ? too_large_up : too_large_keep;
   assign underflow = tiny & inexact;
 
 endmodule
