@@ -292,7 +292,50 @@ def directed_cases():
     for value in (1024, 2 ** 112, 10 ** 40, Fraction(3, 2 ** 10), Fraction(1, 2 ** 20), Fraction(1, 2 ** 40),
                   123456789, 10 ** 33, 2 ** 113):
         cases.add_all(B2D, binary(0, value), DIRECTIONS)
+
+    # Carries through trailing nines into a 7 or an 8 at every digit
+    carry_rng = random.Random(17)
+    for position in range(model.DEC_DIGITS):
+        for digit in (7, 8):
+            for direction, operand in carry_operands(carry_rng, position, digit):
+                cases.add(B2D, direction, operand)
     return cases
+
+
+def carry_coefficient(rng, position, digit):
+    """34-digit coefficient with digit at position and nines below it."""
+    coefficient = digit * 10 ** position + 10 ** position - 1
+    if position < model.DEC_DIGITS - 1:
+        above = rng.randint(1, 4) * 10 ** (model.DEC_DIGITS - position - 2)
+        above += rng.randrange(10 ** (model.DEC_DIGITS - position - 2))
+        coefficient += above * 10 ** (position + 1)
+    return coefficient
+
+
+def carry_operands(rng, position, digit):
+    """A directed case and a nearest case whose result increments the coefficient."""
+    near = list(range(-14, 16))
+    far = list(range(-60, -14)) + list(range(16, 61))
+    rng.shuffle(near)
+    rng.shuffle(far)
+    found = None
+    for q in [0, 0, 0] + near + far:
+        coefficient = carry_coefficient(rng, position, digit)
+        scale = Fraction(10) ** q
+        fraction = Fraction(rng.randint(550, 950), 1000)
+        below_next = (coefficient + 1) * scale - scale / 10 ** 40
+        for operand in (binary(0, (coefficient + fraction) * scale), binary(0, below_next, RD)):
+            scaled = model.binary_value(operand) / scale
+            if int(scaled) == coefficient and scaled - coefficient > Fraction(1, 2):
+                found = operand
+                break
+        if found is not None:
+            break
+    if found is None:
+        raise RuntimeError("no carry operand at digit %d" % position)
+    directed = (RU, found) if (position + digit) % 2 else (RD, negate(found))
+    nearest = (RNE if position % 2 else RNA, found if digit == 7 else negate(found))
+    return [directed, nearest]
 
 
 # random runs
@@ -300,7 +343,8 @@ def directed_cases():
 B2D_RANDOM_ENTRIES = (6, 7, 100, 200, 270, 300, 310, 311, 312, 313, 314, 315,
                       316, 317, 320, 350, 400, 500, 600, 620, 622, 623, 624, 625)
 D2B_RANDOM_ENTRIES = (0, 1, 2, 100, 200, 270, 285, 300, 308, 309, 310, 311,
-                      312, 313, 314, 315, 320, 400, 500, 600, 610, 617, 618, 619)
+                      312, 313, 314, 315, 316, 400, 500, 600, 610, 617, 618, 619)
+EXACTNESS_POWER_LIMIT = 63
 WORKLOAD_ENTRIES = (6, 50, 100, 150, 200, 250, 270, 290, 305, 309, 310, 311,
                     312, 313, 314, 315, 316, 330, 360, 420, 480, 540, 600, 619)
 
@@ -311,6 +355,79 @@ def random_cases(direction, entries, count, seed):
     while len(cases.cases) < count:
         operand = random_on_entry(rng, direction, rng.choice(entries))
         cases.add(direction, rng.randrange(5), operand)
+    return cases
+
+
+def subnormal_cases():
+    """One binary128 subnormal for every leading-zero count of the fraction."""
+    rng = random.Random(19)
+    cases = CaseList()
+    for zeros in range(112):
+        top = 111 - zeros
+        fraction = (1 << top) | rng.getrandbits(top) if top else 1
+        cases.add(B2D, zeros % 5, binary_fields(rng.getrandbits(1), 0, fraction))
+    return cases
+
+
+def odd_significand(rng, zeros):
+    """113-bit significand with bit 112 set and exactly the given trailing zeros."""
+    width = 113 - zeros
+    if width == 1:
+        return 1 << 112
+    return ((1 << (width - 1)) | rng.getrandbits(width - 1) | 1) << zeros
+
+
+def binary_exactness_cases():
+    """Binary operands for every significand trailing-zero count, exact and one bit short of exact."""
+    rng = random.Random(23)
+    cases = CaseList()
+    for zeros in range(113):
+        significand = odd_significand(rng, zeros)
+        found = {}
+        for shift in range(1, -200, -1):
+            value = Fraction(significand) * Fraction(2) ** shift
+            power = model.DEC_DIGITS - 1 - model.floor_log10(value)
+            if power < 0:
+                continue
+            margin = shift + power + zeros
+            if margin in (0, -1) and margin not in found:
+                found[margin] = shift
+            if margin < -1:
+                break
+        for margin, shift in sorted(found.items()):
+            operand = binary_fields(rng.getrandbits(1), shift + 112 + model.BIN_BIAS, significand - (1 << 112))
+            cases.add(B2D, (zeros + margin) % 5, operand)
+    return cases
+
+
+def decimal_exactness_cases(power_limit):
+    """Decimal operands whose coefficient has every binary trailing-zero count, exact and one bit past."""
+    rng = random.Random(29)
+    cases = CaseList()
+    for zeros in range(113):
+        for lengths in ((113, 112), (114, 115)):
+            for length in lengths:
+                choices = []
+                for q in range(power_limit + 1):
+                    low = max(-(-10 ** 33 // (1 << zeros)), -(-(1 << (length - 1)) // 5 ** q))
+                    high = min((10 ** 34 - 1) >> zeros, ((1 << length) - 1) // 5 ** q)
+                    low |= 1
+                    if low <= high:
+                        choices.append((q, low, high))
+                if choices:
+                    q, low, high = rng.choice(choices)
+                    odd = low + 2 * rng.randrange((high - low) // 2 + 1)
+                    operand = decimal(rng.getrandbits(1), odd << zeros, q)
+                    cases.add(D2B, (zeros + length) % 5, operand)
+                    break
+    return cases
+
+
+def random_file_cases(direction, entries, count, seed, extra):
+    cases = random_cases(direction, entries, count, seed)
+    for generator in extra:
+        for item in generator().cases:
+            cases.add(*item)
     return cases
 
 
@@ -524,8 +641,11 @@ def write_cases(name, cases, rechecks, output_dir, entry_limit=None):
 GENERATORS = (
     ("specials.hex", specials_cases, None),
     ("directed.hex", directed_cases, None),
-    ("random_b2d.hex", lambda: random_cases(B2D, B2D_RANDOM_ENTRIES, 300, 1), MAX_SMALL_ENTRIES),
-    ("random_d2b.hex", lambda: random_cases(D2B, D2B_RANDOM_ENTRIES, 300, 2), MAX_SMALL_ENTRIES),
+    ("random_b2d.hex", lambda: random_file_cases(B2D, B2D_RANDOM_ENTRIES, 300, 1,
+                                                 (subnormal_cases, binary_exactness_cases)), MAX_SMALL_ENTRIES),
+    ("random_d2b.hex", lambda: random_file_cases(D2B, D2B_RANDOM_ENTRIES, 300, 2,
+                                                 (lambda: decimal_exactness_cases(EXACTNESS_POWER_LIMIT),)),
+     MAX_SMALL_ENTRIES),
     ("recheck.hex", recheck_cases, MAX_SMALL_ENTRIES),
     ("ecc.hex", ecc_cases, 3),
     ("full_table.hex", full_table_cases, None),

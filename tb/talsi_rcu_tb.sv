@@ -1161,6 +1161,86 @@ module talsi_rcu_tb;
     end
   endtask
 
+  // Decimal operand 1E+q, or 10^33 E+q with the leading digit in the combination field
+  function automatic logic [127:0] power_operand(input logic negative, input logic long_coefficient, input int q);
+    logic [13:0] biased;
+    biased = 14'(q + 6176);
+    return {negative, biased[13:12], 2'b00, long_coefficient, biased[11:0], 109'b0, ~long_coefficient};
+  endfunction
+
+  // Store double errors in entries 0 and 619, which the thresholds' neighbours read. Operands that the
+  // estimator decides must still give the overflow or underflow result and leave ERRORS alone.
+  task automatic ecc_thresholds(input int corrected_count, input int uncorrectable_count, input int last_word);
+    int           bad [4];
+    int           exponent [12];
+    logic [127:0] stored;
+    logic [31:0]  errors;
+    conversion_t  item;
+    int           sent;
+    bad = '{0, 1, 1238, 1239};
+    exponent = '{4933, 4900, 6111, 6078, -4967, -5000, -6176, -6176, 4932, 4899, -4966, -4999};
+    phase("ecc thresholds: double errors in words 0, 1, 1238 and 1239");
+    for (int n = 0; n < 4; n++) begin
+      stored = table_image[bad[n]] ^ (128'b1 << (7 + 31 * n)) ^ (128'b1 << (60 + 13 * n));
+      write_word(bad[n], stored, CMD_WRITE_RAW);
+      expect_word(bad[n], stored, "threshold raw");
+    end
+
+    // decided by the estimator, in every direction and sign
+    sent = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int rnd = 0; rnd < 10; rnd++) begin
+        item = '0;
+        item.dir = DIR_DEC_TO_BIN;
+        item.rnd = 3'(rnd % 5);
+        item.operand = power_operand(1'(rnd / 5), 1'(n % 2), exponent[n]);
+        item.tag = 6'($urandom);
+        item.timed = 1'b1;
+        if (n < 4) begin
+          item.result = overflow_result(item.operand[127], item.rnd);
+          item.flags = FLAGS_OVERFLOW;
+        end else begin
+          item.result = underflow_result(item.operand[127], item.rnd);
+          item.flags = FLAGS_UNDERFLOW;
+        end
+        send(item);
+        sent++;
+      end
+    end
+    phase($sformatf("ecc thresholds: %0d operands at adjusted exponents 4933 and above, -4967 and below", sent));
+    wait_idle("threshold operands");
+    reg_expect(ADDR_ERRORS, errors_value((corrected_count > 255) ? 255 : corrected_count,
+                                         (uncorrectable_count > 255) ? 255 : uncorrectable_count, last_word),
+               "ERRORS after operands decided by the estimator");
+
+    // adjusted exponents 4932 and -4966 read entries 619 and 0
+    sent = 0;
+    for (int n = 8; n < 12; n++) begin
+      for (int rnd = 0; rnd < 5; rnd++) begin
+        item = '0;
+        item.dir = DIR_DEC_TO_BIN;
+        item.rnd = 3'(rnd);
+        item.operand = power_operand(1'(rnd % 2), 1'(n % 2), exponent[n]);
+        item.tag = 6'($urandom);
+        item.timed = 1'b1;
+        item.result = BINARY_QNAN;
+        item.table_err = 1'b1;
+        send(item);
+        sent++;
+      end
+    end
+    phase($sformatf("ecc thresholds: %0d operands at adjusted exponents 4932 and -4966", sent));
+    wait_idle("operands next to the thresholds");
+    reg_read(ADDR_ERRORS, errors);
+    if (errors[7:0] != 8'((corrected_count > 255) ? 255 : corrected_count)
+        || int'(errors[15:8]) < ((uncorrectable_count + sent > 255) ? 255 : uncorrectable_count + sent)
+        || int'(errors[15:8]) > ((uncorrectable_count + 2 * sent > 255) ? 255 : uncorrectable_count + 2 * sent)
+        || !(int'(errors[26:16]) inside {0, 1, 1238, 1239})) begin
+      report_error($sformatf("ERRORS 0x%08h after %0d reads of uncorrectable entries, from %0d corrected and %0d uncorrectable",
+                             errors, sent, corrected_count, uncorrectable_count));
+    end
+  endtask
+
   // Round 1 stores a flipped data bit, a flipped check bit and a double error in a high word; round 2
   // writes those words clean again and a double error into the low word of the third entry.
   task automatic test_ecc();
@@ -1243,6 +1323,7 @@ module talsi_rcu_tb;
       end
       ecc_groups(chosen, bad_word, uncorrectable, corrected_count, uncorrectable_count, last_word);
     end
+    ecc_thresholds(corrected_count, uncorrectable_count, last_word);
     print_latency();
   endtask
 
