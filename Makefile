@@ -39,17 +39,32 @@ mutants:
 	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
 # flow stages
-$(FLOW_WORK):
-	mkdir -p $@
+# A stage runs again only when the content of its inputs changed: a fresh
+# checkout has new dates, so the stamps below restore the results' order.
+SYNTH_INPUTS := rtl/*.sv flow/config.mk flow/scripts/synth_keep.tcl constraints/func.sdc
+FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/pins.txt flow/scripts/*.tcl flow/scripts/*.py
+PLACE_INPUTS := $(FLOORPLAN_INPUTS)
 
-synth: | $(FLOW_WORK)
-	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+# keep a stage's results when its stamp matches, else run it and stamp it
+define stage
+	@mkdir -p $(FLOW_WORK)
+	@if [ -f $(FLOW_RESULTS)/$(2) ] && sha256sum --quiet -c $(FLOW_WORK)/$(1).sha256 >/dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged, results kept"; \
+	  touch $(FLOW_RESULTS)/$(3); \
+	else \
+	  rm -f $(FLOW_WORK)/$(1).sha256; \
+	  $(ORFS) DONT_USE_CELLS="$(4)" $(1) && sha256sum $(5) > $(FLOW_WORK)/$(1).sha256; \
+	fi
+endef
+
+synth:
+	$(call stage,synth,1_synth.odb,1_*,$(SYNTH_DONT_USE),$(SYNTH_INPUTS))
 
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS="$(PNR_DONT_USE)" floorplan
+	$(call stage,floorplan,2_floorplan.odb,2_*,$(PNR_DONT_USE),$(FLOORPLAN_INPUTS))
 
 place: floorplan
-	$(ORFS) DONT_USE_CELLS="$(PNR_DONT_USE)" place
+	$(call stage,place,3_place.odb,3_*,$(PNR_DONT_USE),$(PLACE_INPUTS))
 
 check-floorplan:
 	openroad -python -exit flow/scripts/check_floorplan.py \
