@@ -22,7 +22,7 @@ clock tree it uses placement parasitics and ideal clocks.
      - detailed placement
      - -224.3
      - -66.75
-     - +3.2
+     - +3.2 (SS)
      - 0
      - not run
      - 15,359 (synthesis)
@@ -32,7 +32,7 @@ clock tree it uses placement parasitics and ideal clocks.
      - detailed placement
      - -269.3
      - -102.9
-     - +11.3
+     - +11.3 (SS)
      - 0
      - not run
      - 14,709 (synthesis)
@@ -47,3 +47,23 @@ clock tree it uses placement parasitics and ideal clocks.
      - 
      - 14,059 to 14,832
      - 2026-12-21-slice-width
+   * - width 20, before the path fixes (CI run)
+     - 5abb075
+     - detailed placement
+     - -246.5
+     - -52.37
+     - -6.3 (FF)
+     - not run
+     - not run
+     - 15,225 (placed)
+     - 2026-12-21-width-20-placement
+   * - width 20, after the path fixes (CI run)
+     - 0645b94
+     - detailed placement
+     - -44.3
+     - -3.17
+     - -0.3 (FF)
+     - 0 (trial global route)
+     - not run
+     - 16,402 (placed)
+     - 2026-12-21-width-20-placement

@@ -11,36 +11,46 @@ OpenROAD-flow-scripts at 850 MHz.
 
 ![Placed talsi_rcu: SRAMs in the north corners, the multiplier region in the middle, request and result pins on the south edge](doc/talsi_rcu_placed.png)
 
-The picture is the placed design of the first placement (width 24, record
-`runs/2026-12-21-first-placement.rst`): grey SRAMs, orange multiplier cells in
-their region, dark blue scan flops, yellow M9 supply straps.
+The picture is the placed design of commit 0645b94 (record
+`runs/2026-12-21-width-20-placement.rst`): grey SRAMs, orange multiplier cells
+in their region, dark blue scan flops, yellow M9 supply straps, pins in green.
 
 ## Status
 
-The design is **not signed off**. No whole `signoff run` has been made yet: the
-design has not been taken through the clock tree, routing and GDS. Setup timing
-at SS misses the 850 MHz target after placement, and the RTL is being
-restructured on the paths that the placement showed.
+The design is **not signed off**. No whole `signoff run` has been made: the
+design has been taken through placement only, not through the clock tree,
+routing and GDS. The RTL is not frozen yet.
 
 | target (Talsi-RCU block implementation specification) | measured | run | commit |
 |---|---|---|---|
-| function bit exact against the reference model | 12 of 12 bench runs pass (signoff `bench` 16 of 16 items) | bench on RTL, width 20 | e7feefb |
-| latency at most 40 cycles, 80 with a recheck | 38 and 72 (`bench_max_latency_cycles`, `bench_max_recheck_latency_cycles`) | bench on RTL, width 20 | e7feefb |
-| about 48,000 cells (locked limit 96,000) | 61,880 at width 20 (60,178 at 16, 65,821 at 28) | `runs/2026-12-21-slice-width.rst` | d9553ec |
-| 850 MHz at SS, 0.63 V, 100 C (setup) | WNS -224.3 ps, TNS -66.75 ns after placement, width 24 | `runs/2026-12-21-first-placement.rst` | 5d317a8 |
-| hold at SS and FF | +3.2 ps at SS after placement (ideal clocks); FF not run | same | 5d317a8 |
-| service clock 200 MHz | met after placement (minimum period 3.54 ns) | same | 5d317a8 |
-| port budgets, uncertainty, derates, both modes | early sign-off run: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early run on the placed database | 5d317a8 |
-| eight balanced scan chains | 4,595 flops in chains of 574 and 575 | floorplan and scan check | 5d317a8 |
-| 46% starting utilization, outline 2:1 | 46.3%, die 265.04 x 132.52 um | same | 5d317a8 |
-| SLVT on at most 32% of instances | 1.7% to 2.9% after placement | flow report | 5d317a8 |
-| no global-routing overflow over the multiplier | no overflow anywhere (trial global route, no clock tree) | first placement | 5d317a8 |
+| function bit exact against the reference model | 12 of 12 bench runs pass (signoff `bench` 16 of 16 items) | CI run | 0645b94 |
+| latency at most 40 cycles, 80 with a recheck | 39 and 73 | bench on RTL, `SLICE_BITS` 20 | 0645b94 |
+| mutants caught (limits 85% and 70%) | 26 of 30 and 19 of 20 | CI run | 0645b94 |
+| about 48,000 cells (an estimate; locked limit 96,000) | 73,547 synthesized | CI run | 0645b94 |
+| 850 MHz at SS, 0.63 V, 100 C | setup WNS -44.3 ps, TNS -3.17 ns after placement (ideal clocks) | `runs/2026-12-21-width-20-placement.rst` | 0645b94 |
+| hold at SS and FF | -0.3 ps at FF after placement, before any hold repair | same | 0645b94 |
+| service clock 200 MHz | met after placement (minimum period 3.39 ns) | same | 0645b94 |
+| port budgets, uncertainty, derates, both modes | early sign-off run: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | CI run | 0645b94 |
+| eight balanced scan chains | 5,104 flops in eight chains of 638 (stitched, not yet flushed) | floorplan and scan check | 0645b94 |
+| outline 2:1 from 46% starting utilization | 46.3%, die 269.12 x 134.56 um (not frozen) | same | 0645b94 |
+| SLVT on at most 32% of instances | 2 of 72,367 placed cells | `runs/2026-12-21-width-20-placement.rst` | 0645b94 |
+| no global-routing overflow over the multiplier | no overflow anywhere (trial global route, no clock tree) | same | 0645b94 |
 | static IR drop within 3% per rail | not run | | |
-| signals on M1 to M7, power on M8 and M9 | set in the flow; not routed yet | | |
+| signals on M1 to M7, power on M8 and M9 | set in the flow and checked on pins; not routed yet | | |
+| RTL coverage 90% of lines and branches | not run | | |
 
-The figures at width 24 predate the change to `SLICE_BITS` = 20.
-
-Open items stand in `signoff/pending` with their figures.
+What is closed: the function on RTL against the model in all twelve bench
+runs, the latency bounds, the mutant bars, the floorplan and scan structure,
+and the constraints' early checks. What is open: setup timing (135 endpoints
+from the table's read register, up to 44 ps short), everything after
+placement, the cell count (the BCD converter and the rounding unit hold
+40,000 cells), and the project's own scripts for the scan flush, the
+four-state reset simulation, the SLVT share and the overflow over the
+multiplier. A claim of the rounding unit also stays open: for products left
+off a boundary after the recheck, correct rounding rests on a search that
+covers the table's truncation error but not the datapath's full error bound
+(see `doc/design_review.rst`, R6). Open items stand in `signoff/pending`
+with their figures.
 
 ## Using it
 
