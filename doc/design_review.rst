@@ -104,9 +104,10 @@ been run.
      - serious
      - Clock gates are instantiated through ``rcu_clock_gate``, and each
        gate's enable includes its registers' reset.
-     - core_reset on the RTL, and on the first synthesized netlist
-       (gate level, not run)
-     - partly passed (core_reset on the RTL)
+     - core_reset on the RTL, and on the first synthesized netlist (signoff
+       gate-level runs from three random starts and from all ones)
+     - passed (core_reset on the RTL at e7feefb and on the netlist of
+       0645b94)
    * - R8
      - A CMD held through ``svc_rst_n`` was replayed after the reset with
        cleared staging data, writing an all-zero word.
@@ -167,9 +168,10 @@ been run.
      - Runs draw operands from a few entries and load under 50 words,
        full_table loads all 626 entries, and ``svc_clk`` may run faster
        except in workload and the run that applies the 5 ns period.
-     - bench time of every run on the RTL (the twelve runs take 17.8 s with
-       Verilator) and on the first synthesized netlist (not run)
-     - partly passed (RTL)
+     - bench time of every run on the RTL (the twelve runs take 12.3 s in
+       signoff's bench) and on the first synthesized netlist (7.4 s of
+       simulation for the twelve runs from the all-ones start)
+     - passed (RTL and netlist of 0645b94)
    * - R14
      - A ``reg_ack`` decoded from ``reg_req`` needs 2.5 + 2.5 + 0.15 ns of a
        5 ns period, and a ``req_ready`` formed from ``req_valid`` has 146 ps.
@@ -209,8 +211,11 @@ been run.
        ignores the crossing while it shows the service domain in reset, and
        ``rst_n`` puts it in that state.
      - a unit bench of the register path (not in the repository), and
-       signoff's gate-level runs from an all-ones start (not run)
-     - planned
+       signoff's gate-level runs from an all-ones start, in which every flop,
+       the crossing's request and payload included, powers up at 1
+     - partly passed (every run passes from all ones on the netlist of
+       0645b94; no run yet releases ``rst_n`` while ``svc_rst_n`` is still
+       low)
    * - S2
      - A CMD that the core had already performed, held through
        ``svc_rst_n``, was performed again after the reset with the

@@ -24,6 +24,7 @@ routing and GDS. The RTL is not frozen yet.
 | target (Talsi-RCU block implementation specification) | measured | run | commit |
 |---|---|---|---|
 | function bit exact against the reference model | 12 of 12 bench runs pass (signoff `bench` 16 of 16 items) | CI run | 0645b94 |
+| function on the synthesized netlist | 12 of 12 runs pass from three random starts and from all ones | `runs/2026-12-21-gate-level.rst` | 0645b94 |
 | latency at most 40 cycles, 80 with a recheck | 39 and 73 | bench on RTL, `SLICE_BITS` 20 | 0645b94 |
 | mutants caught (limits 85% and 70%) | 26 of 30 and 19 of 20 | CI run | 0645b94 |
 | about 48,000 cells (an estimate; locked limit 96,000) | 73,547 synthesized | CI run | 0645b94 |
