@@ -213,9 +213,10 @@ been run.
      - a unit bench of the register path (not in the repository), and
        signoff's gate-level runs from an all-ones start, in which every flop,
        the crossing's request and payload included, powers up at 1
-     - partly passed (every run passes from all ones on the netlist of
-       0645b94; no run yet releases ``rst_n`` while ``svc_rst_n`` is still
-       low)
+     - partly passed (every run passes from all ones and three random
+       starts on the netlist of 0645b94, with ``rst_n`` released while
+       ``svc_rst_n`` is still low; an all-ones payload is an unmapped access,
+       so a directed power-on test is still planned)
    * - S2
      - A CMD that the core had already performed, held through
        ``svc_rst_n``, was performed again after the reset with the

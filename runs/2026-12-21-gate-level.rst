@@ -18,9 +18,11 @@ routed. The netlist build took 76 s in Verilator. Simulation of the twelve
 runs from the all-ones start took 7.4 s of CPU (directed 1.18 s, recheck
 1.20 s, full_table 1.18 s the longest).
 
-This covers the ``rst_n``-alone run on gates (review R7), the bench's time on
-the first synthesized netlist (R13), and a power-on with every flop at 1,
-the crossing's request and payload included (the second review's first case),
-as far as the bench's own reset sequence goes. The bench releases ``rst_n``
-and ``svc_rst_n`` together, so the case in which the core leaves reset while
-the service domain is still in it is not run at gate level.
+This covers the ``rst_n``-alone run on gates (review R7) and the bench's time
+on the first synthesized netlist (R13). The bench releases ``rst_n`` eight
+clk cycles after power-on and ``svc_rst_n`` eight svc_clk cycles after it, so
+the core leaves reset while the service domain is still in reset, as in the
+second review's first case. From all ones, though, the crossing's payload
+reads as an access to an unmapped address, which would change nothing even
+without the fix, and whether a random start forms a harmful access is left to
+chance. That case therefore still wants a directed power-on test.
