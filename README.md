@@ -70,7 +70,10 @@ Verilator, Icarus Verilog, KLayout and Python 3.11.
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | redraws the layout picture |
 
-`build/` holds every result and can be a link to a cache folder.
+`make ci` took 49 minutes on a clean clone with 15 cores, most of it in
+synthesis and placement. `build/` holds every result and can be a link to a
+cache folder. A flow stage runs again only when the content of its inputs
+changes, so a fresh checkout keeps the results in an existing `build/`.
 
 ## Documents
 
