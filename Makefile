@@ -18,7 +18,7 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-.PHONY: all model cases bench mutants synth floorplan place check-floorplan early ci picture clean
+.PHONY: all model cases bench mutants synth floorplan place check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
 
@@ -42,13 +42,15 @@ mutants:
 # A stage runs again only when the content of its inputs changed: a fresh
 # checkout has new dates, so the stamps below restore the results' order.
 SYNTH_INPUTS := rtl/*.sv flow/config.mk flow/scripts/synth_keep.tcl constraints/func.sdc
-FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/pins.txt flow/scripts/*.tcl flow/scripts/*.py
+STANDALONE_SCRIPTS := flow/scripts/check_floorplan.py flow/scripts/check_slvt_share.py flow/scripts/check_multiplier_overflow.tcl flow/scripts/layout_boxes.tcl flow/scripts/layout_picture.py flow/scripts/write_pin_list.py
+FLOW_HOOKS := $(filter-out $(STANDALONE_SCRIPTS),$(wildcard flow/scripts/*.tcl flow/scripts/*.py))
+FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/pins.txt $(FLOW_HOOKS)
 PLACE_INPUTS := $(FLOORPLAN_INPUTS)
 
 # keep a stage's results when its stamp matches, else run it and stamp it
 define stage
 	@mkdir -p $(FLOW_WORK)
-	@if [ -f $(FLOW_RESULTS)/$(2) ] && sha256sum --quiet -c $(FLOW_WORK)/$(1).sha256 >/dev/null 2>&1; then \
+	@if [ -f $(FLOW_RESULTS)/$(2) ] && sha256sum $(5) 2>/dev/null | cmp -s - $(FLOW_WORK)/$(1).sha256; then \
 	  echo "$(1): inputs unchanged, results kept"; \
 	  touch $(FLOW_RESULTS)/$(3); \
 	else \
@@ -69,6 +71,17 @@ place: floorplan
 check-floorplan:
 	openroad -python -exit flow/scripts/check_floorplan.py \
 		--odb $(FLOW_RESULTS)/3_place.odb --synth-odb $(FLOW_RESULTS)/1_synth.odb --chains
+
+# share of SLVT cells in the placed design
+slvt-share:
+	openroad -python -exit flow/scripts/check_slvt_share.py --odb $(FLOW_RESULTS)/3_place.odb --limit 32
+
+# global-routing overflow over the multiplier region
+multiplier-overflow:
+	mkdir -p build/checks
+	ODB=$(FLOW_RESULTS)/3_place.odb REPORT=$(CURDIR)/build/checks/multiplier_congestion.rpt \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
+		openroad -exit -no_splash flow/scripts/check_multiplier_overflow.tcl
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
