@@ -18,7 +18,7 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-.PHONY: all model cases bench mutants synth floorplan place check-floorplan slvt-share multiplier-overflow early ci picture clean
+.PHONY: all model cases bench mutants reset-x synth floorplan place check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
 
@@ -82,6 +82,10 @@ multiplier-overflow:
 	ODB=$(FLOW_RESULTS)/3_place.odb REPORT=$(CURDIR)/build/checks/multiplier_congestion.rpt \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
 		openroad -exit -no_splash flow/scripts/check_multiplier_overflow.tcl
+
+# four-state reset check on the RTL
+reset-x:
+	FLOW_HOME=$(FLOW_HOME) tests/reset_x/run.sh
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
