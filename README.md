@@ -45,9 +45,11 @@ runs, the latency bounds, the mutant bars, the floorplan and scan structure,
 and the constraints' early checks. What is open: setup timing (135 endpoints
 from the table's read register, up to 44 ps short), everything after
 placement, the cell count (the BCD converter and the rounding unit hold
-40,000 cells), and the project's own scripts for the scan flush, the
-four-state reset simulation, the SLVT share and the overflow over the
-multiplier. A claim of the rounding unit also stays open: for products left
+40,000 cells), and the scan flush through every chain, which has no script yet. The
+project's own checks for the SLVT share (`make slvt-share`), the overflow
+over the multiplier (`make multiplier-overflow`) and the four-state reset
+simulation (`make reset-x`) pass on the placed design and the RTL, and wait
+for the routed design. A claim of the rounding unit also stays open: for products left
 off a boundary after the recheck, correct rounding rests on a search that
 covers the table's truncation error but not the datapath's full error bound
 (see `doc/design_review.rst`, R6). Open items stand in `signoff/pending`
@@ -68,6 +70,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.11.
 | `make place` | synthesis, floorplan with scan replacement, placement with chain stitching |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make slvt-share`, `make multiplier-overflow` | the project's own checks of the SLVT share and of global-routing overflow over the multiplier |
+| `make reset-x` | four-state reset simulation in Icarus: no control output unknown after reset |
 | `make picture` | redraws the layout picture |
 
 `make ci` took 49 minutes on a clean clone with 15 cores, most of it in
