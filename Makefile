@@ -18,7 +18,7 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-.PHONY: all model cases bench mutants reset-x synth floorplan place check-floorplan slvt-share multiplier-overflow early ci picture clean
+.PHONY: all model cases bench mutants reset-x scan-flush synth floorplan place check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
 
@@ -86,6 +86,10 @@ multiplier-overflow:
 # four-state reset check on the RTL
 reset-x:
 	FLOW_HOME=$(FLOW_HOME) tests/reset_x/run.sh
+
+# shift a stream through every scan chain of the placed netlist
+scan-flush:
+	NUM_CORES=3 tests/scan_flush/run.sh $(FLOW_RESULTS)/3_place.odb
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early

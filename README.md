@@ -32,7 +32,7 @@ routing and GDS. The RTL is not frozen yet.
 | hold at SS and FF | -0.3 ps at FF after placement, before any hold repair | same | 0645b94 |
 | service clock 200 MHz | met after placement (minimum period 3.39 ns) | same | 0645b94 |
 | port budgets, uncertainty, derates, both modes | early sign-off run: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | CI run | 0645b94 |
-| eight balanced scan chains | 5,104 flops in eight chains of 638 (stitched, not yet flushed) | floorplan and scan check | 0645b94 |
+| eight balanced scan chains | 5,104 flops in eight chains of 638; all eight flush (`make scan-flush`, 8 passed) | floorplan and scan check, scan flush | 0645b94 |
 | outline 2:1 from 46% starting utilization | 46.3%, die 269.12 x 134.56 um (not frozen) | same | 0645b94 |
 | SLVT on at most 32% of instances | 2 of 72,367 placed cells | `runs/2026-12-21-width-20-placement.rst` | 0645b94 |
 | no global-routing overflow over the multiplier | no overflow anywhere (trial global route, no clock tree) | same | 0645b94 |
@@ -45,9 +45,9 @@ runs, the latency bounds, the mutant bars, the floorplan and scan structure,
 and the constraints' early checks. What is open: setup timing (135 endpoints
 from the table's read register, up to 44 ps short), everything after
 placement, the cell count (the BCD converter and the rounding unit hold
-40,000 cells), and the scan flush through every chain, which has no script yet. The
-project's own checks for the SLVT share (`make slvt-share`), the overflow
-over the multiplier (`make multiplier-overflow`) and the four-state reset
+40,000 cells), The project's own checks for the SLVT share (`make slvt-share`), the
+overflow over the multiplier (`make multiplier-overflow`), the scan flush
+through all eight chains (`make scan-flush`) and the four-state reset
 simulation (`make reset-x`) pass on the placed design and the RTL, and wait
 for the routed design. A claim of the rounding unit also stays open: for products left
 off a boundary after the recheck, correct rounding rests on a search that
@@ -71,6 +71,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.11.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make slvt-share`, `make multiplier-overflow` | the project's own checks of the SLVT share and of global-routing overflow over the multiplier |
+| `make scan-flush` | shifts a stream through every scan chain of the placed netlist in Icarus |
 | `make reset-x` | four-state reset simulation in Icarus: no control output unknown after reset |
 | `make picture` | redraws the layout picture |
 
