@@ -67,3 +67,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - not run
      - 16,402 (placed)
      - 2026-12-21-width-20-placement
+   * - first clock tree (not repaired)
+     - 0645b94
+     - clock tree, stopped in legalisation
+     - -124.1
+     - -27.85
+     - -70.4 (FF)
+     - not run
+     - not run
+     - 
+     - 2026-12-21-first-clock-tree
