@@ -69,7 +69,7 @@ clock tree it uses placement parasitics and ideal clocks.
      - 2026-12-21-width-20-placement
    * - first clock tree (not repaired)
      - 0645b94
-     - clock tree, stopped in legalisation
+     - clock tree in a copy with the legalisation fix, no repair
      - -124.1
      - -27.85
      - -70.4 (FF)
