@@ -62,3 +62,10 @@ set_output_delay {*}$service_arrival -min 0 $service_outputs
 # scan_en at 1 leaves unused. The clk to svc_clk paths, the lockup latch's
 # included, keep their hold check.
 set_false_path -hold -from [get_clocks svc_clk] -to [get_clocks clk]
+
+# Drop the hold check from the reset ports. Each reset reaches only the
+# data input of its synchroniser's first stage (the sign-off crossing check
+# holds the raw resets to such chains), and scan_en at 1 leaves that input
+# unused, so the first stage shifts its scan input instead. Setup keeps the
+# port budget above.
+set_false_path -hold -from [get_ports {rst_n svc_rst_n}]
