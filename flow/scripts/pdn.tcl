@@ -30,8 +30,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east to west, so the M5 straps reach M8 through a via
 # stack. Space its cuts and the V8 cuts wider than pdngen's default arrays,
-# which break the via spacing rules of the kit's deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# which break the via spacing rules of the kit's deck. Keep the stack to five
+# rows of cuts, because its M6 pad takes the height of the cut array and the
+# deck allows M6 at most 640 nm tall (M6.W.2); the full 1.6 um strap gave a
+# 1.536 um pad.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: their M4 supply rings join the M5 straps that cross them
