@@ -305,6 +305,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   scan_tail $block $chain $net
 }
 close $report
+
+# Give every scan port a buffer of its own, as buffer_ports gives the other
+# ports. It skipped scan_in, which had no load before stitching, and the
+# scan_out ports whose tie cell carried no buffer.
+proc scan_port_buffer {block db port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set iterm [lindex $iterms 0]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      return 0
+    }
+  }
+  set name [string map {[ _ ] {}} $port]_buffer
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  incr port_buffers [scan_port_buffer $block $db "scan_in\[$chain\]"]
+  incr port_buffers [scan_port_buffer $block $db "scan_out\[$chain\]"]
+}
+puts "scan: $port_buffers scan ports given a port buffer"
 puts "scan: stitched [llength $flops] flops into $chain_count chains, lengths [lmap c $chains {llength $c}] plus [llength $service_order] service-domain flops behind the lockup latch in chain 0"
 
 # fail on an unconstrained endpoint or an illegal macro
