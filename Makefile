@@ -19,7 +19,7 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-.PHONY: all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
+.PHONY: clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
 
@@ -51,7 +51,7 @@ FLOORPLAN_HOOKS := $(addprefix flow/scripts/,footprint.tcl place_pins.tcl floorp
 PLACE_HOOKS := $(addprefix flow/scripts/,global_place_post.tcl detail_place_pre.tcl detail_place_post.tcl legalize_prepare.tcl)
 FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/pins.txt $(FLOORPLAN_HOOKS)
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) $(PLACE_HOOKS)
-CTS_INPUTS := $(PLACE_INPUTS) flow/route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_INPUTS := $(PLACE_INPUTS) flow/route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl
 GRT_INPUTS := $(CTS_INPUTS)
 ROUTE_INPUTS := $(GRT_INPUTS)
 FILL_INPUTS := $(ROUTE_INPUTS) flow/scripts/eco.tcl flow/scripts/extract.tcl
@@ -144,13 +144,24 @@ reset-x-netlist:
 
 # shift a stream through every scan chain of the placed or final netlist
 scan-flush:
-	NUM_CORES=3 tests/scan_flush/run.sh $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	NUM_CORES=3 tests/scan_flush/run.sh $(FLOW_RESULTS)/$(CHECK_STAGE).odb \
+		$(FLOW_WORK)/reports/asap7/talsi_rcu/base/scan_chains$(if $(filter 3_%,$(CHECK_STAGE)),,_cts).txt
+
+# clock insertion delay and skew per clock over the whole tree, at each corner
+clock-report:
+	mkdir -p build/checks
+	for corner in ss tt ff; do \
+	  case $$corner in ss) libs="$(call flow-var,SLOW_LIB_FILES)";; tt) libs="$(call flow-var,TYPICAL_LIB_FILES)";; ff) libs="$(call flow-var,FAST_LIB_FILES)";; esac; \
+	  ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb SPEF=$(FLOW_RESULTS)/$(CHECK_STAGE).spef SDC=constraints/func.sdc \
+	  CORNER=$$corner LIBS="$$libs" REPORT=build/checks/clock_report_$$corner.txt \
+	    openroad -exit -no_splash -threads 2 flow/scripts/clock_report.tcl || exit 1; \
+	done
 
 # The whole sign-off of the routed block, with the own checks on the final
 # database beside it. The sign-off figures are recorded in runs/signoff.csv
 # with RECORD=1.
 SIGNOFF_OUT := build/signoff/talsi_rcu
-OWN_CHECKS := check-floorplan slvt-share multiplier-overflow scan-flush reset-x reset-x-netlist
+OWN_CHECKS := check-floorplan slvt-share multiplier-overflow scan-flush reset-x reset-x-netlist clock-report
 
 signoff: views
 	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own-checks

@@ -27,6 +27,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -59,6 +60,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
+
+# Repair slew and capacitance 20% inside their limits, so that nets which
+# grow in detailed routing stay under them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing: signals on M2 to M7, supplies up to M9
 export MIN_ROUTING_LAYER = M2

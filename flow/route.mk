@@ -6,6 +6,11 @@ export SKIP_REPORT_METRICS = 1
 # clock tree: port budgets follow the tree, so the SDC is read again after it
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Group the registers into clusters of at most 16 within 20 um before the
+# tree is built. Leaves that the H-tree still hands to a far buffer are
+# moved to their registers after it (cts_post.tcl).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15

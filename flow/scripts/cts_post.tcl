@@ -3,6 +3,61 @@
 source $::env(FLOW_SCRIPTS)/legalize_prepare.tcl
 set block [ord::get_db_block]
 
+# Move each leaf buffer of the tree to the middle of its registers. The
+# H-tree of a long, thin sink region such as the request registers along the
+# south edge hands registers to leaf buffers up to 68 um away once the near
+# leaves are full, and those leaf nets gave 76 ps of clock slew at TT against
+# the 60 ps limit. The longer wire then lies above the leaf buffer, where it
+# drives one buffer input.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      lappend sinks $inst
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] == 0} {
+    continue
+  }
+  set leaf 1
+  set sum_x 0
+  set sum_y 0
+  foreach inst $sinks {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      set leaf 0
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$leaf} {
+    continue
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  lassign [$driver getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) < 10 * $dbu} {
+    continue
+  }
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setLocation $x $y
+  }
+  incr moved
+}
+puts "clock tree: $moved leaf buffers moved to the middle of their registers"
+
 # true when a net is driven through clock buffers and inverters alone from
 # the clk port, so that no clock gate lies on its way
 proc ungated_core_clock {net} {
@@ -55,7 +110,6 @@ if {[llength $branches] == 0} {
 # Hang each SRAM on the register tree through a buffer of its own below the
 # bank, fed from the branch whose driver is nearest. The pin channels hold
 # no cells, so the buffer stands at the channel's foot.
-set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach entry $::sram_clock_pins {
@@ -87,6 +141,7 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 global_connect
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
 # Read the SDC again now that the tree is built, so that the port budgets
 # count from the mean clock arrival, then repair and legalise.
