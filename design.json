@@ -68,7 +68,6 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=specials",
       "+test=directed",
       "+test=random",
       "+test=recheck",
@@ -79,7 +78,8 @@
       "+test=svc_reset",
       "+test=backpressure",
       "+test=full_table",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/plan.rst",
@@ -100,6 +100,8 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "R. Tajallipour, Md. A. Islam and K. A. Wahid, Fast Algorithm of A 64-bit Decimal Logarithmic Converter, Journal of Computers, vol. 5, no. 12, 2010"
+    ]
   }
 }

@@ -4,8 +4,9 @@ Talsi-RCU design review
 
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Rows R1 to R16 are the faults found in the
-plan, and rows S1 to S3 are the three cases found when the plan was reviewed a
-second time. Each row gives the failing case, its severity, the fix now in the
+plan, rows S1 to S3 are the three cases found when the plan was reviewed a
+second time, and row S4 was found when the interface document was reviewed
+after the RTL freeze. Each row gives the failing case, its severity, the fix now in the
 plan and the interface document, and the test or run that covers it.
 
 The bench runs named below are those of the self-checking testbench. The model
@@ -85,18 +86,22 @@ been run.
        residual product.
      - moderate
      - No value whose power of ten is -49 or below lies on a boundary, so
-       such a product rounds as it lies after the recheck. Open: a product
-       off its boundary rounds correctly only if the value lies above the
-       boundary by more than the recheck error. The boundary search finds no
-       operand whose power of five is 5^50 or more within the table's
-       truncation error above a boundary, but with a flat bound of 2^-126 of
-       a result unit it finds binary ``0x19ad8a02d4e0f87673bfcba223e01a54``
-       and ``0x19b0ec838a19369410afbe8aacd820e9`` 9.25e-39 of a unit above
-       one. The datapath converts both correctly, but the flat bound does not
-       cover them, so for them the rule rests on the datapath's exact error.
-     - recheck, with the three operands and the two found by the search, and
-       ``model/search_boundaries.py``
-     - passed (recheck)
+       such a product rounds as it lies after the recheck. This is right only
+       if no value lies above a boundary by less than the recheck product's
+       error, which is below X x A + 1 units of its last bit, with A exact for
+       each entry and small power. The bound reaches 2^-124.9 of a result
+       unit in binary to decimal and 2^-122.8 in decimal to binary. Binary
+       ``0x19ad8a02d4e0f87673bfcba223e01a54`` and
+       ``0x19b0ec838a19369410afbe8aacd820e9``, which a flat bound of 2^-126
+       left open, lie 3.5 and 4.8 times their bound above a boundary.
+     - recheck, with the three operands and the two above, and the boundary
+       search ``python3 model/search_boundaries.py --jobs 2`` over 32,878
+       binary and 9,899 decimal exponents: 207 operands within 16 times the
+       bound, all settled by it, none unsettled, 212 s. The datapath model
+       converts all 207 correctly in every direction and sign. The search
+       fails with a flat bound of 2^-126, with the bound halved, and with
+       table entry 186 one unit low or high.
+     - passed (recheck, boundary search)
    * - R7
      - A register behind a gate made by Yosys ``clockgate`` never sees its
        synchronous reset, so after ``rst_n`` TABLE_VALID stays 1 and binary
@@ -133,8 +138,8 @@ been run.
      - moderate
      - One order of rules decides: reserved code, specials, TABLE_VALID,
        estimator limits, then ECC.
-     - specials and directed, with those cases
-     - passed (specials, directed)
+     - directed (the specials' and the directed case files), with those cases
+     - passed (directed)
    * - R11
      - The scan flop's SI check times the path from the last core flop
        through the lockup latch to the first service flop between the
@@ -244,3 +249,21 @@ been run.
      - ecc, in which a double error in a high word and one in a low word each
        give ``rsp_table_err``
      - passed (ecc)
+   * - S4
+     - A CTRL or ERRORS read that the core completes just before a four-cycle
+       ``rst_n`` is performed again after the reset, because the reset
+       clears ``busy`` and ``acknowledge`` while the synchronised request is
+       still high. The repeat reloads the crossing's response within 0.1 ns
+       of the ``svc_clk`` edge that loads ``reg_rdata`` (``rst_n`` falling 8
+       or 9 ``clk`` cycles after ``reg_req``), so the word can mix bits from
+       before and after the reset.
+     - moderate
+     - The crossing keeps an acknowledge through a core reset while its
+       request is still high, so the core does not perform the access again
+       and the response stays whole. The interface document gives the
+       outcome: one acknowledge, and all 32 bits from before or from after
+       the reset.
+     - reset_read, which sweeps the fall of ``rst_n`` from 4 ``clk`` cycles
+       before ``reg_req`` to 24 after, at eight phases of ``svc_clk``, low
+       for 4 and for 16 cycles, around a CTRL and an ERRORS read (928 reads)
+     - passed (reset_read on the RTL); it failed with 2 errors before the fix

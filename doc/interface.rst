@@ -288,7 +288,8 @@ lies outside the supported range.
 No register has a side effect on a read. A core-domain access that meets
 either reset can be performed twice, as the reset table gives. This is
 harmless for CMD, which carries its word index, so a repeated command writes
-or reads the same word.
+or reads the same word. A CTRL or ERRORS read performed twice still returns
+the whole value of one of the two.
 
 Register map
 ------------
@@ -485,9 +486,17 @@ only ``rsp_valid`` qualifies them.
        cycles of ``rst_n`` falling and still be performed again after the
        reset, because the core still sees its request. A CTRL write
        acknowledged this way can be applied again after the reset, so
-       TABLE_VALID can read 1, and a CTRL or ERRORS read acknowledged this way
-       returns undefined data. A repeated CMD reaches the same word with the
+       TABLE_VALID can read 1. A repeated CMD reaches the same word with the
        same data.
+   * - CTRL or ERRORS read that meets ``rst_n``
+     - The read is acknowledged exactly once. It returns either the
+       register's value before the reset or its value after the reset (0),
+       with all 32 bits from the same one of the two, also when the core
+       performs the read a second time after the reset. Which of the two you
+       get depends on the ``clk`` cycle in which ``rst_n`` falls, so do not
+       read CTRL or ERRORS across a reset to learn their state. An access
+       started in the first ``svc_clk`` cycle after ``rst_n`` rises is
+       performed normally.
    * - Power-on, both resets low
      - The order of release is free. DATA0 to DATA3 and the SRAMs are
        undefined, and the table must be loaded. The core side of the crossing

@@ -48,6 +48,7 @@ module rcu_cdc_handshake (
   logic         acknowledge;
   logic         accept;
   logic         release_access;
+  logic         keep_acknowledge;
   logic         capture_clk;
   logic         response_clk;
   logic [127:0] response;
@@ -113,12 +114,17 @@ module rcu_cdc_handshake (
   assign accept = request_core & ~busy & ~service_in_reset;
   assign release_access = acknowledge & ~request_core;
 
+  // Keep an acknowledge through a core reset while its request is still up.
+  // Cleared, it let the core perform the access again after the reset and
+  // reload the response next to the service edge that reads it.
+  assign keep_acknowledge = acknowledge & request_core;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       service_in_reset <= 1'b1;
       access_start <= 1'b0;
-      busy <= 1'b0;
-      acknowledge <= 1'b0;
+      busy <= keep_acknowledge;
+      acknowledge <= keep_acknowledge;
     end else begin
       service_in_reset <= ~svc_rst_n_core;
       access_start <= accept;

@@ -2011,6 +2011,230 @@ module talsi_rcu_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // register reads that meet rst_n
+
+  // sweep of the reset_read run
+  int read_offset_first = -4;
+  int read_offset_last = 24;
+  int read_phases = 8;
+  int read_length_count = 2;
+  int read_lengths [2] = '{4, 16};
+
+  realtime last_clk_rise = 0.0;
+  realtime last_svc_rise = 0.0;
+  realtime ack_rise_time = 0.0;
+  bit      ack_watch = 1'b0;
+  bit      watched_req = 1'b0;
+  bit      watched_ack = 1'b0;
+  int      acks_in_request = 0;
+  bit      reset_released = 1'b0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
+  always @(posedge svc_clk) begin
+    last_svc_rise = $realtime;
+  end
+
+  // Allow exactly one reg_ack for each reg_req, sampled at the falling edge where neither side drives.
+  always @(negedge svc_clk) begin
+    if (ack_watch) begin
+      if (reg_req === 1'b1 && !watched_req) begin
+        acks_in_request = 0;
+      end
+      if (reg_ack === 1'b1 && !watched_ack) begin
+        ack_rise_time = last_svc_rise;
+        acks_in_request++;
+        if (reg_req !== 1'b1) begin
+          report_error($sformatf("reg_ack rose at %0.3f ns while reg_req was low", last_svc_rise));
+        end else if (acks_in_request > 1) begin
+          report_error($sformatf("second reg_ack at %0.3f ns for one reg_req", last_svc_rise));
+        end
+      end
+      watched_req = (reg_req === 1'b1);
+      watched_ack = (reg_ack === 1'b1);
+    end
+  end
+
+  // Read address with rst_n low for length clk cycles. rst_n falls offset cycles after the first clk edge
+  // that follows the rise of reg_req, and that rise lies phase_index steps of clk_period / read_phases
+  // into a clk cycle. The access in the first svc_clk cycle after rst_n rises writes CTRL back to 1.
+  task automatic reset_read_trial(input logic [15:0] address, input logic [31:0] held, input int offset,
+                                  input int length, input int phase_index, output int ack_edge, output bit cleared,
+                                  output realtime request_time);
+    realtime     target;
+    realtime     stretch;
+    realtime     fall_time;
+    real         base_period;
+    logic [31:0] data;
+    logic [31:0] ignored;
+
+    // stretch one svc_clk half cycle so that reg_req rises at the chosen clk phase
+    base_period = svc_period;
+    target = (real'(phase_index) + 0.5) * clk_period / real'(read_phases);
+    @(posedge svc_clk);
+    stretch = target - ($realtime - last_clk_rise) - 2.0 * base_period;
+    while (stretch < 0.0) begin
+      stretch += clk_period;
+    end
+    while (stretch >= clk_period) begin
+      stretch -= clk_period;
+    end
+    #0.1;
+    svc_period = base_period + 2.0 * stretch;
+    @(negedge svc_clk);
+    #0.1;
+    svc_period = base_period;
+    @(posedge svc_clk);
+    request_time = $realtime + base_period;
+    fall_time = request_time + (clk_period - target) + real'(offset) * clk_period;
+
+    reset_released = 1'b0;
+    fork
+      begin
+        @(posedge svc_clk);
+        if ($realtime - last_clk_rise < target - 0.002 || $realtime - last_clk_rise > target + 0.002) begin
+          fatal($sformatf("reg_req edge at clk phase %0.3f ns, expected %0.3f ns", $realtime - last_clk_rise, target));
+        end
+        reg_we <= 1'b0;
+        reg_addr <= address;
+        reg_wdata <= $urandom;
+        reg_req <= 1'b1;
+        queue_access(1'b0, address, 32'h0, 1'b0, '0, "", 1'b1);
+        reg_finish(data);
+        ack_edge = $rtoi((ack_rise_time - request_time) / base_period + 0.5);
+
+        // write CTRL from the first svc_clk edge after rst_n rises
+        wait (reset_released);
+        @(posedge svc_clk);
+        reg_we <= 1'b1;
+        reg_addr <= ADDR_CTRL;
+        reg_wdata <= 32'h1;
+        reg_req <= 1'b1;
+        queue_access(1'b1, ADDR_CTRL, 32'h1, 1'b0, '0, "", 1'b1);
+        reg_finish(ignored);
+      end
+      begin
+        do begin
+          @(posedge clk);
+        end while ($realtime < fall_time - clk_period / 2.0);
+        if ($realtime < fall_time - 0.002 || $realtime > fall_time + 0.002) begin
+          fatal($sformatf("rst_n fell at %0.3f ns, expected %0.3f ns", $realtime, fall_time));
+        end
+        rst_n <= 1'b0;
+        repeat (length) @(posedge clk);
+        rst_n <= 1'b1;
+        reset_released = 1'b1;
+      end
+    join
+
+    if (data !== held && data !== 32'h0) begin
+      report_error($sformatf("read of 0x%04h with rst_n low %0d cycles from offset %0d at clk phase %0.3f ns gave 0x%08h, expected 0x%08h or 0",
+                             address, length, offset, target, data, held));
+    end
+    cleared = (data !== held);
+    reg_expect(ADDR_CTRL, 32'h1, $sformatf("CTRL written first after rst_n (offset %0d, phase %0d)", offset, phase_index));
+  endtask
+
+  // Count one corrected and one uncorrectable error of entry 315 with a binary 1.0 conversion.
+  task automatic count_errors(output logic [31:0] errors);
+    conversion_t item;
+    bit          known;
+    item = without_table(bench_item(bench_operand(0), RND_NEAREST_EVEN, 1'b1, known));
+    send(item);
+    wait_idle("binary 1.0 with errors in both words");
+    reg_read(ADDR_ERRORS, errors);
+    if (errors[15:0] !== 16'h0101 || !(int'(errors[26:16]) inside {2 * ENTRY_BINARY_ONE, 2 * ENTRY_BINARY_ONE + 1})
+        || errors[31:27] !== 5'd0) begin
+      report_error($sformatf("ERRORS 0x%08h after one conversion with errors in both words of entry %0d", errors,
+                             ENTRY_BINARY_ONE));
+    end
+  endtask
+
+  // Sweep every offset and phase for one register and one reset length, then compare neighbouring phases.
+  // A read that returns the value before the reset at one phase and the value after it at the next, with
+  // reg_ack at the same edge, took data that changed within one phase step of the edge that samples it.
+  // This simulation has no delays, so such a flip stands in for the mixed word that silicon would return.
+  task automatic reset_read_sweep(input logic [15:0] address, input string name, input int length);
+    int          ack_edge [64][16];
+    bit          cleared [64][16];
+    realtime     request_time [64][16];
+    logic [31:0] held;
+    string       line;
+    int          offsets;
+    int          other_offset;
+    int          other_phase;
+    real         step;
+    string       first_value;
+    string       second_value;
+
+    offsets = read_offset_last - read_offset_first + 1;
+    step = clk_period / real'(read_phases);
+    phase($sformatf("%s read, rst_n low %0d cycles, offsets %0d to %0d, %0d phases (reg_ack edge, B or A for the value before or after the reset)",
+                    name, length, read_offset_first, read_offset_last, read_phases));
+    held = 32'h1;
+    if (address == ADDR_ERRORS) begin
+      count_errors(held);
+    end
+    for (int o = 0; o < offsets; o++) begin
+      line = "";
+      for (int p = 0; p < read_phases; p++) begin
+        reset_read_trial(address, held, read_offset_first + o, length, p, ack_edge[o][p], cleared[o][p],
+                         request_time[o][p]);
+        line = {line, $sformatf(" %0d%s", ack_edge[o][p], cleared[o][p] ? "A" : "B")};
+        if (address == ADDR_ERRORS) begin
+          count_errors(held);
+        end
+      end
+      $display("PHASE %s, rst_n %0d cycles, offset %0d:%s", name, length, read_offset_first + o, line);
+    end
+
+    // neighbouring phases, the last one next to the first of the offset below
+    for (int o = 0; o < offsets; o++) begin
+      for (int p = 0; p < read_phases; p++) begin
+        other_offset = (p + 1 < read_phases) ? o : o - 1;
+        other_phase = (p + 1 < read_phases) ? p + 1 : 0;
+        if (other_offset >= 0 && ack_edge[o][p] == ack_edge[other_offset][other_phase]
+            && cleared[o][p] != cleared[other_offset][other_phase]) begin
+          first_value = cleared[o][p] ? "after" : "before";
+          second_value = cleared[o][p] ? "before" : "after";
+          report_error($sformatf("%s read, rst_n low %0d cycles: reg_ack %0d svc_clk cycles after reg_req both at offset %0d, phase %0.3f ns (reg_req at %0.3f ns) and at offset %0d, phase %0.3f ns (reg_req at %0.3f ns), with the value %s the reset in the first and %s it in the second, so the read data changed next to the edge that sampled it",
+                                 name, length, ack_edge[o][p], read_offset_first + o, (real'(p) + 0.5) * step,
+                                 request_time[o][p], read_offset_first + other_offset,
+                                 (real'(other_phase) + 0.5) * step, request_time[other_offset][other_phase],
+                                 first_value, second_value));
+        end
+      end
+    end
+  endtask
+
+  // CTRL at 1 and ERRORS counting before each read, which rst_n meets from before reg_req to after reg_ack.
+  task automatic test_reset_read();
+    logic [127:0] stored;
+    int           low_word;
+
+    reset_both();
+    low_word = 2 * ENTRY_BINARY_ONE;
+    phase($sformatf("load entry %0d: word %0d with a double error, word %0d with a single error", ENTRY_BINARY_ONE,
+                    low_word, low_word + 1));
+    stored = table_image[low_word] ^ (128'b1 << 17) ^ (128'b1 << 90);
+    write_word(low_word, stored, CMD_WRITE_RAW);
+    expect_word(low_word, stored, "double error");
+    stored = table_image[low_word + 1] ^ (128'b1 << 64);
+    write_word(low_word + 1, stored, CMD_WRITE_RAW);
+    expect_word(low_word + 1, stored, "single error");
+    set_table_valid(1'b1);
+    ack_watch = 1'b1;
+    for (int n = 0; n < read_length_count; n++) begin
+      reset_read_sweep(ADDR_CTRL, "CTRL", read_lengths[n]);
+      reset_read_sweep(ADDR_ERRORS, "ERRORS", read_lengths[n]);
+    end
+    ack_watch = 1'b0;
+    expect_status(32'h0, "after the reads");
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin
@@ -2027,6 +2251,9 @@ module talsi_rcu_tb;
     if (test_name == "svc_reset" || test_name == "power_on") begin
       svc_period = 5.0;
     end
+    if (test_name == "reset_read") begin
+      svc_period = 5.0;
+    end
     foreach (entry_used[i]) begin
       entry_used[i] = 1'b0;
     end
@@ -2035,7 +2262,7 @@ module talsi_rcu_tb;
     read_table();
     clocks_on = 1'b1;
 
-    if (!(test_name inside {"specials", "directed", "random", "recheck", "ecc", "regmap", "power_on", "core_reset", "svc_reset", "backpressure", "full_table", "workload"})) begin
+    if (!(test_name inside {"directed", "random", "recheck", "ecc", "regmap", "power_on", "core_reset", "svc_reset", "backpressure", "full_table", "workload", "reset_read"})) begin
       fatal($sformatf("unknown test '%s'", test_name));
     end
     test_started = 1'b1;
@@ -2045,17 +2272,9 @@ module talsi_rcu_tb;
 
   initial begin
     wait (test_started);
-    if (test_name == "specials") begin
-      start_watchdog(1.0e5);
-      test_file("specials.hex", 1'b1);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
     if (test_name == "directed") begin
-      start_watchdog(1.5e5);
+      start_watchdog(2.5e5);
+      test_file("specials.hex", 1'b1);
       test_file("directed.hex", 1'b1);
       finish_run();
     end
@@ -2147,6 +2366,15 @@ module talsi_rcu_tb;
     if (test_name == "workload") begin
       start_watchdog(1.0e5);
       test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_read") begin
+      start_watchdog(3.0e5);
+      test_reset_read();
       finish_run();
     end
   end
