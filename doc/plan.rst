@@ -11,8 +11,9 @@ multiplier, and five 256x128 SRAMs hold a table of powers of ten that the
 service processor loads through a 32-bit register port at power-on.
 
 The block is hardened flat as ``talsi_rcu`` in ASAP7 at 850 MHz, with five
-``fakeram_256x128`` macros. The specification estimated about 48,000
-standard cells, and the first synthesis gave 61,880 at ``SLICE_BITS`` = 20.
+``fakeram_256x128`` macros. The RTL as frozen has about 74,000 standard
+cells, against the specification's estimate of about 48,000, and the block is
+planned at that size (section "Size").
 This plan follows the Talsi-RCU block implementation specification. The
 ports, the register map, the resets and the rules for colliding requests are
 given in the Talsi-RCU interface document.
@@ -574,7 +575,8 @@ less than 2^115 units of its last bit, and the recheck product by less than
 window when its bits [w-1:0] are all zero or its bits [w-1:115] (118, or 2
 and 6 for the recheck) are all one. A product in the first window is formed
 again from both words of the entry, and the second window uses the recheck
-bounds, which come to about 2^-126 of a result unit.
+bound below, which reaches 2^-124.9 of a result unit in binary to decimal and
+2^-122.8 in decimal to binary.
 
 No residual product is formed, because exactness is decided from the
 operands' exponents. The scaled value is Y = X x 10^pi x 2^g in units of the
@@ -601,18 +603,19 @@ subnormal binade.
      - 5^49 exceeds every X, so no value lies on a boundary, and the product
        rounds as it lies.
 
-One known weakness stays open. A product that is not on its boundary and is
-still in the window after the recheck rounds as it lies, which is right only
-if no value lies above a boundary by less than the recheck error. The
-model's boundary search (``model/search_boundaries.py``) finds no operand
-whose power of five is 5^50 or more within the table's truncation error above
-a boundary. With a
-flat bound of 2^-126 of a result unit it finds two binary operands,
-``0x19ad8a02d4e0f87673bfcba223e01a54`` and
-``0x19b0ec838a19369410afbe8aacd820e9``, 9.25e-39 of a unit above a boundary.
-The datapath converts both correctly, and both are recheck cases that pass,
-but the flat bound does not cover them, so for them the rule rests on the
-datapath's exact error.
+A product that is not on its boundary and is still in the window after the
+recheck rounds as it lies. This is right because no value lies above a
+boundary by less than the recheck product's error. That product falls short
+of the exact value by less than X x A + 1 units of its last bit, where A is
+exact for each table entry and small power of ten and holds the entry's
+truncation and the scale bits below the normalising shift. The passes drop no
+product bit at ``SLICE_BITS`` = 20. The model's boundary search
+(``python3 model/search_boundaries.py --jobs 2``) takes this bound for every
+exponent of both formats and finds 207 operands within 16 times the bound of
+a boundary, every one farther from it than the bound. The closest above a
+boundary is decimal ``0x44f2b9f5f630ee74612b754335bec33d``, at 1.31 times its
+bound. The search rests on ``model/datapath.py`` following the RTL's register
+widths, and it does not cover the digit extraction of binary to decimal.
 
 Table words per conversion
 --------------------------
@@ -639,6 +642,113 @@ counts therefore depend only on the operand and the table contents.
      - 2i and 2i+1
 
 The exactness decision reads no word, because it uses only the exponents.
+
+Size
+====
+
+The specification's estimate rested on the premise that the slice width
+moves the size most. The RTL as frozen synthesizes to 73,969 standard cells
+and 8,986 um2 at ``SLICE_BITS`` = 20, besides the five SRAMs, and the block is
+planned at that size. The figures below are from the synthesis of the release
+run (run record "Release run: first whole sign-off of the routed block",
+commit 45c825c with the RTL of e05f7a2). It keeps the hierarchy of five units
+and flattens every other unit into the top.
+
+.. list-table:: Standard cells by unit
+   :header-rows: 1
+   :widths: 30 18 14 10 14 14
+
+   * - Unit
+     - Instance
+     - Cells
+     - Share
+     - Registers
+     - Area (um2)
+   * - BCD converter
+     - ``bcd_convert``
+     - 22,369
+     - 30.2%
+     - 1,128
+     - 2,790
+   * - Rounding
+     - ``round``
+     - 17,979
+     - 24.3%
+     - 780
+     - 1,879
+   * - Multiplier
+     - ``array``
+     - 11,606
+     - 15.7%
+     - 689
+     - 1,567
+   * - Exponent estimator
+     - ``estimate``
+     - 4,502
+     - 6.1%
+     - 122
+     - 522
+   * - Resolver
+     - ``resolve``
+     - 1,357
+     - 1.8%
+     - 273
+     - 206
+   * - Every other unit, flattened into the top
+     -
+     - 16,156
+     - 21.8%
+     - 2,150
+     - 2,021
+   * - Total
+     -
+     - 73,969
+     - 100%
+     - 5,142
+     - 8,986
+
+The top's cells carry no unit name after flattening, so only its registers
+can be split by instance: the sequencer holds 749, the operand registers 607,
+the crossing 435, the table 188 and the register port 163, with four in the
+reset synchronisers and four without a name. Unpack, the DPD decoder and
+encoder, the power-of-ten generator, the SEC-DED code and pack hold no
+registers of their own.
+
+The BCD converter and the rounding unit carry the size, 54.5% of the cells
+between them, while the multiplier, which the slice width sizes, has 15.7%.
+Across the legal widths the first synthesis moved the total by about 5,600
+cells, from 60,178 at 16 bits to 65,821 at 28 (run record "Slice width from
+the first synthesis").
+
+The BCD converter extracts the 34 digits in trees of its own rather than on
+the array. Each of its two 17-digit lanes keeps a 63-bit fraction in
+carry-save form and multiplies it at once by 10^2, 10^4 and 10^6 in
+constant-multiplier trees of 7, 9 and 11 rows on 70 bits, which yields six
+digits per lane in each step. The rows come in pairs because both carry-save
+rows are scaled, so no step waits for a carry to propagate. The upper lane
+first turns its 57-bit quotient into a fraction by a constant multiplication
+by ceil(2^114 / 10^17), a tree of 24 rows on 63 bits. In the other direction
+each lane converts groups of four digits to binary and joins them in trees of
+7 and 8 rows. The unit holds thirteen compressor trees in all, and its 1,128
+registers hold the digit groups, the carry-save states, the block carries and
+the digits.
+
+The rounding unit takes each of its steps in one cycle on the whole product.
+It shifts the 241-bit product by the rounding position both ways at once,
+right into a 113-bit integer part and left into a 244-bit fraction, through
+two barrel shifters of eight and nine levels. The digit-count adjust
+multiplies the whole fraction by ten in a 248-bit adder, and the window test
+compares each of the 244 fraction bits with a variable start and end. The
+decision forms the rounded-up significand in a 113-bit incrementer beside a
+113-bit comparison with 10^33. The decimal finish adds the increment across
+34 BCD digits and strips trailing zeros with a 136-bit shift of up to 34
+digits. Its 780 registers hold the integer part, the fraction, the rounded-up
+significand and the finished digits.
+
+In the release run the routed block has 77,760 cells with its taps, port
+buffers and hold buffers. The sign-off's size check passes with 68,132 cells
+without buffers and ties, against the 96,000 of the locked limits, which are
+twice the specification's estimate.
 
 Floorplan
 =========
@@ -908,4 +1018,5 @@ Figures from the first synthesis
      - First placement at width 24
 
 The cell count moves little with the slice width, because the bulk lies
-outside the multiplier. The BCD converter alone has about 15,800 cells.
+outside the multiplier. The size of the RTL as frozen is given in section
+"Size".
