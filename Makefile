@@ -185,18 +185,58 @@ own-checks:
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# what CI runs on every landing
-CI_STEPS := model bench mutants coverage place check-floorplan early
+# What CI runs on every landing, as lanes side by side. A lane runs its steps
+# in order on the threads after its colon. A step after a failed one in the
+# same lane is not run, and counts as failed.
+CI_STEPS := synth,floorplan,place,check-floorplan,early:8 model:1 bench:2 mutants:3 coverage:2
 
+# Each step writes build/ci/STEP.log, printed whole when the step ends so
+# that the lanes' output does not interleave. A step without a result fails.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "CI: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "CI: step $$step failed"; fi; \
+	@rm -rf build/ci && mkdir -p build/ci; \
+	lanes=(); \
+	for lane in $(CI_STEPS); do \
+	  threads=$${lane##*:}; \
+	  steps=$${lane%:*}; \
+	  echo "CI: lane $${steps//,/, } on $$threads threads"; \
+	  ( blocked=; \
+	    for step in $${steps//,/ }; do \
+	      start=$$SECONDS; \
+	      if [ -n "$$blocked" ]; then \
+	        echo "CI: $$step not run, because $$blocked failed" > build/ci/$$step.log; \
+	        result=failed; \
+	      elif $(MAKE) --no-print-directory $$step NUM_CORES=$$threads SIGNOFF_CORES=$$threads \
+	          < /dev/null > build/ci/$$step.log 2>&1; then \
+	        result=passed; \
+	      else \
+	        result=failed; \
+	        blocked=$$step; \
+	      fi; \
+	      took=$$((SECONDS - start)); \
+	      echo "$$result $$took" > build/ci/$$step.result; \
+	      { echo "CI: step $$step $$result in $$((took / 60))m$$((took % 60))s (build/ci/$$step.log)"; \
+	        cat build/ci/$$step.log; \
+	        echo "CI: end of $$step"; } | flock build/ci/print.lock cat; \
+	    done; \
+	    test -z "$$blocked" ) & \
+	  lanes+=($$!); \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	lanes_failed=0; \
+	for lane in "$${lanes[@]}"; do \
+	  wait $$lane || lanes_failed=$$((lanes_failed + 1)); \
+	done; \
+	passed=0; failed=0; \
+	for lane in $(CI_STEPS); do \
+	  steps=$${lane%:*}; \
+	  for step in $${steps//,/ }; do \
+	    result=missing; took=0; \
+	    read -r result took < build/ci/$$step.result || true; \
+	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    printf 'CI: %-16s %-8s %3dm%02ds\n' $$step $$result $$((took / 60)) $$((took % 60)); \
+	  done; \
+	done; \
+	echo "CI: $$passed passed, $$failed failed, $$lanes_failed lanes failed, in $$((SECONDS / 60))m$$((SECONDS % 60))s"; \
+	[ $$failed -eq 0 ] && [ $$lanes_failed -eq 0 ]
 
 clean:
 	rm -rf build/flow build/signoff
