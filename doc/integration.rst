@@ -1,0 +1,545 @@
+===========================
+Talsi-RCU integration notes
+===========================
+
+Talsi-RCU is a hard block, ``talsi_rcu``, that you place beside the
+floating-point unit (FPU) of each core. It converts binary128 to decimal128
+and back, one conversion at a time, on an iterative multiplier with a table of
+626 powers of ten in five ``fakeram_256x128`` SRAMs. The FPU connects to the
+request and result pins on the south edge, the service processor to the
+register port on the west edge, and the scan controller to the scan pins on
+the north edge. The outline is 269.28 x 134.64 um (36,256 um2). The block has
+two clocks, ``clk`` at 850 MHz and ``svc_clk`` at 200 MHz, asynchronous to
+each other, and a reset for each.
+
+What you see at the ports and registers is specified in the Talsi-RCU
+interface document, and the function in the Talsi-RCU block plan.
+
+The block is not signed off yet. Unless another run is named, every figure
+here comes from the release run (run record "Release run: first whole
+sign-off of the routed block", section "Second whole sign-off"). That run
+built the block from commit 45c825c, whose RTL is the RTL frozen at commit
+e05f7a2, up to detailed routing, and ran the post-route ECO, the views and the
+whole sign-off at commit df75d78. Its open items are listed at the end.
+
+Views
+=====
+
+``make views`` writes the hand-off views of the routed block into
+``build/views``. Instantiate the block as ``talsi_rcu`` from the LEF abstract.
+The pin edges in this document are those of orientation R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - File
+     - View
+     - Use
+   * - ``talsi_rcu.gds``
+     - routed layout
+     - the chip's layout, DRC and LVS
+   * - ``talsi_rcu.lef``
+     - abstract: outline, signal pins, M9 supply straps, obstructions
+     - floorplan, placement and routing of your level
+   * - ``talsi_rcu.v``
+     - final netlist, scan chains stitched
+     - LVS of your level, timing with the block flat, gate-level simulation
+   * - ``talsi_rcu_ss.lib``
+     - timing model at SS, 0.63 V, 100 C
+     - setup, and hold at SS
+   * - ``talsi_rcu_ff.lib``
+     - timing model at FF, 0.77 V, 0 C
+     - hold at FF
+   * - ``talsi_rcu_ss.spef``
+     - parasitics of the slow corner
+     - flat timing at SS, with ``talsi_rcu.v``
+   * - ``talsi_rcu_ff.spef``
+     - parasitics of the fast corner
+     - flat timing at FF, with ``talsi_rcu.v``
+   * - ``talsi_rcu_func.sdc``
+     - constraints of the functional mode
+     - flat timing in ``func``, and the budgets and exceptions that your
+       constraints must agree with
+   * - ``talsi_rcu_shift.sdc``
+     - constraints of scan shift
+     - flat timing in ``shift``
+
+The block's target is 850 MHz at SS, with hold checked at SS and FF, so use
+the SS views for setup and both corners for hold. The release run also timed
+the block at TT, but no TT views are written. Each Liberty model is written in
+the functional mode, in a session of its own, from the routed block with its
+corner's parasitics. It holds the clock tree's insertion as minimum and
+maximum clock-tree-path arcs on ``clk`` and ``svc_clk``. For scan shift, time
+the block flat with the netlist, the SPEF and the shift constraints.
+
+The netlist instantiates ``fakeram_256x128`` five times, so gate-level
+simulation needs the platform's model of that SRAM beside the ASAP7 cell
+models.
+
+Pins
+====
+
+The block has 385 signal pins, all on the die edge, each a 0.024 x 0.240 um
+rectangle reaching 0.240 um into the outline. The tables give each group in
+the order of the pin list ``flow/pins.txt``, with the centres of its first and
+last pins from the block's south-west corner, as the release run's abstract
+places them.
+
+.. list-table:: South edge, M5, west to east, pitch about 0.92 um
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Position
+     - Pins
+     - x (um)
+   * - 1 to 128
+     - ``req_operand[0]``, ``rsp_result[0]``, ``req_operand[1]``,
+       ``rsp_result[1]`` and so on to ``rsp_result[63]``
+     - 5.004 to 121.788
+   * - 129 to 140
+     - ``req_valid``, ``req_ready``, ``req_dir``, ``req_rnd[0]`` to
+       ``req_rnd[2]``, ``req_tag[0]`` to ``req_tag[5]``
+     - 122.700 to 132.780
+   * - 141, 142
+     - ``clk``, ``rst_n``
+     - 133.740, 134.652
+   * - 143 to 155
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_flags[0]`` to ``rsp_flags[3]``,
+       ``rsp_table_err``, ``rsp_tag[0]`` to ``rsp_tag[5]``
+     - 135.564 to 146.604
+   * - 156 to 283
+     - ``req_operand[64]``, ``rsp_result[64]`` and so on to
+       ``rsp_result[127]``
+     - 147.516 to 264.300
+
+.. list-table:: West edge, M4, south to north, pitch about 0.43 um
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Position
+     - Pins
+     - y (um)
+   * - 284, 285
+     - ``svc_clk``, ``svc_rst_n``
+     - 7.164, 7.596
+   * - 286 to 288
+     - ``reg_req``, ``reg_ack``, ``reg_we``
+     - 8.028 to 8.892
+   * - 289 to 304
+     - ``reg_addr[0]`` to ``reg_addr[15]``
+     - 9.324 to 15.852
+   * - 305 to 336
+     - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - 16.284 to 29.724
+   * - 337 to 368
+     - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - 30.156 to 43.548
+
+.. list-table:: North edge, M5, west to east, pitch about 2 um
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Position
+     - Pins
+     - x (um)
+   * - 369
+     - ``scan_en``
+     - 118.620
+   * - 370 to 385
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` and
+       so on to ``scan_out[7]``
+     - 120.636 to 150.636
+
+The south edge follows the FPU's pin order, so operand bit i stands next to
+result bit i. The west pins lie below the SRAM bank in the north-west corner.
+The east edge has no pins. ``flow/pins.txt`` is written by
+``flow/scripts/write_pin_list.py``, and the flow places every pin from it.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 36
+
+   * - Pin
+     - Domain
+     - In ``func``
+     - In ``shift``
+   * - ``clk``
+     - core
+     - 850 MHz (1.176 ns)
+     - 100 MHz (10 ns), in phase with ``svc_clk``
+   * - ``svc_clk``
+     - service
+     - 200 MHz (5.0 ns), asynchronous to ``clk`` and never faster than it
+     - 100 MHz (10 ns), in phase with ``clk``
+   * - ``rst_n``
+     - core
+     - active low, asynchronous at the pin
+     - no effect while ``scan_en`` is 1
+   * - ``svc_rst_n``
+     - service
+     - active low, asynchronous at the pin
+     - no effect while ``scan_en`` is 1
+
+Each reset passes a two-flop synchroniser in its own domain and then acts
+synchronously, so you may assert and release it at any point of its clock's
+cycle. Hold each reset low for at least four cycles of its own clock with that
+clock running. Inside the block, each reset pin is bounded to 1,176 ps up to
+its synchroniser's first stage, without a hold check. No path inside the block
+runs from one clock to the other except through a synchroniser or as held
+data behind a synchronised handshake, and each of these is bounded to
+1,176 ps, so you can treat ``clk`` and ``svc_clk`` as asynchronous at the
+block.
+
+Power-on
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Start ``clk`` and ``svc_clk`` with both resets low and ``scan_en`` at
+       0.
+   * - 2
+     - Hold ``rst_n`` and ``svc_rst_n`` low for at least four cycles of their
+       own clocks, then release them in either order.
+   * - 3
+     - Load the table through the register port, as the next section gives.
+       An access to CTRL, ERRORS or CMD waits without ``reg_ack`` until the
+       core domain is out of reset. STATUS bit 0 shows when it is.
+   * - 4
+     - Write 1 to CTRL to set TABLE_VALID.
+   * - 5
+     - Send requests. A request accepted before step 4 returns
+       ``rsp_table_err`` with the default quiet NaN for every finite nonzero
+       operand.
+
+The SRAMs and the staging registers have no reset, so the table is undefined
+until you load it. A later ``rst_n`` alone clears TABLE_VALID and keeps the
+SRAM contents, so you only write CTRL again. A later ``svc_rst_n`` alone
+changes neither. The interface document gives the effect of each reset in
+mid-traffic and on a register access in flight.
+
+Loading the table
+=================
+
+The table is 1,252 words of 128 bits. Its image is ``tests/cases/table.hex``,
+which ``make cases`` writes from the reference model. After its title line it
+holds one word per line from word 0, with the check bits in bits [127:120].
+The image holds all 1,280 words, but no conversion reads words 1,252 to
+1,279, so you need not load them.
+
+For each word, write bits [31:0] to DATA0 (0x0014) and so on up to bits
+[127:96] in DATA3 (0x0020), then write CMD (0x0024) with the word index in
+bits [26:16] and command 2 in bits [1:0]. Command 2 stores the image's own
+check bits from DATA3[31:24]. Command 1 stores the word with check bits that
+the block computes, and ignores DATA3[31:24]. ``reg_ack`` rises for a CMD only
+once the SRAM is written, and commands are performed one at a time in order.
+After the last word, write 1 to CTRL (0x0008).
+
+Load time
+---------
+
+A word takes five accesses: four to the service domain and one CMD, which
+crosses to the core domain. The time follows from the register port's
+handshake and the crossing's cycles.
+
+- A service-domain register raises ``reg_ack`` at the ``svc_clk`` edge after
+  the one that samples ``reg_req`` high, and lowers it at the edge after the
+  one that samples ``reg_req`` low. An access therefore takes four
+  ``svc_clk`` cycles, plus the cycles that your master takes to answer each of
+  the two ``reg_ack`` edges, plus any idle cycle before the next access.
+- A CMD starts the crossing at the edge after the sample. The core takes two
+  ``clk`` edges to synchronise the request, one to accept it, one to queue
+  the command, and one that writes the SRAM and raises the acknowledge, at
+  most 5.9 ns at 850 MHz. The acknowledge then takes two ``svc_clk`` edges to
+  be synchronised, and ``reg_ack`` rises at the next one. At 200 MHz that adds
+  four ``svc_clk`` cycles to the access, or three in some phases of the two
+  clocks.
+
+A word therefore takes at most 4 x 4 + 8 = 24 ``svc_clk`` cycles, plus 10
+cycles for each cycle that your master takes to answer a ``reg_ack`` edge,
+plus 5 for each idle cycle between accesses.
+
+.. list-table:: Load time at 200 MHz
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Master
+     - ``svc_clk`` cycles per word
+     - 1,252 words
+   * - answers each ``reg_ack`` edge at that edge, no idle cycle (the least
+       that the port allows)
+     - 24
+     - 150 us
+   * - the testbench's master (answers at that edge, one idle cycle)
+     - 29 derived, 28.6 measured
+     - 179 us (152,000 ``clk`` cycles)
+   * - a master with one register stage on ``reg_ack``, no idle cycle
+     - 34
+     - 213 us
+
+The measured figure is from the release run's bench run ``workload``, which
+runs ``svc_clk`` at 5 ns and loaded 48 words between ``clk`` cycles 49 and
+5,878 of the RTL simulation, 142.8 ns a word. The bench run ``full_table``
+loads all 1,252 words, but with ``svc_clk`` at 2 ns, so it does not measure
+the time at 200 MHz. Its 30.0 cycles of 2 ns a word (``clk`` cycles 20 to
+63,897) agree with the same count at that clock, where the crossing adds five
+cycles. The final write to CTRL adds under 50 ns.
+
+Port timing
+===========
+
+Every port budget counts from the mean arrival of its clock at the block's own
+registers, not from the clock pin. Balance your clock tree so that the block's
+registers are clocked together with the registers they talk to, which means
+that the block's clock pin must be reached earlier than your registers' clock
+pins by the insertion delay below.
+
+.. list-table:: Clock arrival at the block's registers in ``func``
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``clk``
+     - ``svc_clk``
+   * - Mean arrival after the pin at SS
+     - 292.7 ps
+     - 199.6 ps
+   * - Mean arrival after the pin at TT
+     - 217.7 ps
+     - 151.6 ps
+   * - Mean arrival after the pin at FF
+     - 175.4 ps
+     - 125.1 ps
+   * - Largest distance of a port register from the mean at SS (limit 5% of
+       the period)
+     - 17.8 ps (58.8 ps)
+     - 10.1 ps (250 ps)
+   * - Clock skew at SS
+     - 46.6 ps
+     -
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``req_valid``, ``req_operand``, ``req_dir``, ``req_rnd``,
+       ``req_tag``, ``rsp_ready``
+     - ``clk``
+     - input delay 470 ps, minimum 0
+     - 4 ns, minimum 0
+   * - ``req_ready``, ``rsp_valid``, ``rsp_result``, ``rsp_flags``,
+       ``rsp_table_err``, ``rsp_tag``
+     - ``clk``
+     - output delay 530 ps, minimum 0
+     - 4 ns, minimum 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``svc_clk``
+     - input delay 2.5 ns, minimum 0
+     - 4 ns, minimum 0
+   * - ``reg_ack``, ``reg_rdata``
+     - ``svc_clk``
+     - output delay 2.5 ns, minimum 0
+     - 4 ns, minimum 0
+   * - ``scan_en``, ``scan_in``, ``scan_out[1]`` to ``scan_out[7]``
+     - ``clk``
+     - 470.4 ps (40% of the period), minimum 0
+     - 4 ns, minimum 0
+   * - ``scan_out[0]``
+     - ``svc_clk``
+     - 2 ns (40% of the period), minimum 0
+     - 4 ns, minimum 0
+
+Your side of a request input gets 470 ps, from the block's mean register clock
+arrival to the pin, including your register's clock to output. Your side of a
+result output gets 530 ps from the pin, including your register's setup. The
+block keeps the rest of the cycle, less 30 ps of uncertainty, so 676 ps from a
+request input to its first register and 616 ps from a register to a result
+output. The register port works the same way with 2.5 ns each way and 150 ps
+of uncertainty on the 5 ns period. Every output of the block comes from a
+register, through at most one gate for the reset, so no port has a path from
+an input to an output.
+
+The block closed these budgets with every input driven by
+``BUFx4_ASAP7_75t_L``, 5 fF on every output, 30 ps setup uncertainty on
+``clk``, 150 ps on ``svc_clk``, 8 ps hold uncertainty on both, and 5% on-chip
+variation on cells and nets. Use at least the same uncertainty on your side of
+these paths. Hold at the inputs was checked with 0 ps outside the block, and
+the release run left 7.4 ps at FF (``req_operand[85]``) and 3.3 ps at SS
+(``scan_in[0]``), so your inputs must not change before the block's mean
+register clock arrival.
+
+In the release run, the functional mode met setup by 6.43 ps at SS and hold
+by 3.34 ps at SS and 7.43 ps at FF, with extracted parasitics.
+
+Power
+=====
+
+The block's supply pins are its M9 straps, which run north to south over the
+core from y = 2.151 um to y = 132.579 um. Under them the block has M1 and M2
+rails, M5 and M6 straps at a 5.4 um pitch and M8 straps at a 21.6 um pitch.
+
+.. list-table:: Supply straps on M9
+   :header-rows: 1
+   :widths: 16 12 36 16 20
+
+   * - Net
+     - Straps
+     - West edge of each strap (um)
+     - Width
+     - Pitch
+   * - VSS
+     - 13
+     - 4.252 + 21.6 n, n = 0 to 12
+     - 1.6 um
+     - 21.6 um
+   * - VDD
+     - 12
+     - 7.852 + 21.6 n, n = 0 to 11
+     - 1.6 um
+     - 21.6 um
+
+Each VDD strap lies 2.0 um east of a VSS strap. Your grid must connect every
+one of the 25 straps. The drop analysis of the release run took each strap as
+an ideal supply, so a strap that your grid leaves open, or feeds through a long
+path, makes the block's figure optimistic. The abstract obstructs M1 to M9
+over the block, so the connection must come from above M9, which in ASAP7 is
+the Pad layer, with V9 vias where its straps cross the block's straps. Note
+that no top level has been built against the block yet, so this connection
+has not been tried.
+
+.. list-table:: Static IR drop at TT, 0.7 V
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - In the block, from its straps
+     - Left for your grid within the 3% per rail
+   * - VDD
+     - 0.73% (5.14 mV)
+     - 2.27% (15.9 mV)
+   * - VSS
+     - 0.56% (3.89 mV)
+     - 2.44% (17.1 mV)
+
+The drop of your grid up to the block's straps adds to the block's own, and
+the sum must stay within the 3% per rail of the Talsi-RCU block
+implementation specification (section "Clocks, modes and targets"). The
+block's share will be set again from the next release run. The analysis used
+30.1 mW, the power of the bench's workload run at TT, of which 24.6 mW is the
+SRAMs (their Liberty power and 2.5 mW each). The worst drop lies at the
+north-east SRAM, at (258.9, 90.4) um. Both figures rest on the SRAM's
+typical-only view and are estimates. Dynamic drop was not analysed.
+
+Routing over the block
+======================
+
+Inside the block, signals are routed on M2 to M7, M1 is used only within the
+cells, and M8 and M9 carry only the supply grid. The abstract obstructs M1 to
+M9 over the block, so route nothing across it and reach each pin from outside
+its edge, on the pin's own layer. The south edge holds 283 pins at about
+0.92 um on M5, so your routing toward the FPU needs the M5 tracks of that
+whole edge. The block's cells stop at its core, about 2 um inside each edge.
+Keep your cells and routing outside the whole outline. In the release run's
+abstract the obstruction ends at x = 267.246 um, 2.03 um short of the east
+edge, which you must not take as room to route.
+
+Scan
+====
+
+Every flop of the block is a scan flop (``SDFHx1_ASAP7_75t_L``), stitched by
+location into eight chains of 638 flops each, 5,104 in all. Chain 0 takes 320
+core-domain flops, then the lockup latch ``scan_lockup_0``
+(``DLLx1_ASAP7_75t_L`` on the clock of the chain's last core-domain flop),
+then the 318 service-domain flops. ``scan_en`` is also the test enable of all
+37 clock gates, so every register group is clocked in shift.
+
+.. list-table:: Scan chains in the release run
+   :header-rows: 1
+   :widths: 12 32 20 36
+
+   * - Chain
+     - Ports
+     - Flops
+     - Clocks
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 638
+     - ``clk`` (320), lockup latch, ``svc_clk`` (318)
+   * - 1 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 638 each
+     - ``clk``
+
+To shift, hold ``scan_en`` at 1 and run ``clk`` and ``svc_clk`` at 100 MHz in
+phase, from one test clock. The shift constraints time both clocks together on
+one waveform. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` 638 shift
+cycles later, with the same polarity. The lockup latch is open while ``clk``
+is low, so it adds half a cycle and no shift, and it holds chain 0's last
+core-domain bit while ``clk`` is high for a ``svc_clk`` edge that arrives
+late. The release run's flush simulation (``make scan-flush``) changed the
+scan inputs at the falling edge, sampled the outputs 4 ns after the rising
+edge, and passed all eight chains, with both clocks in phase only. In
+``func``, ``scan_en`` must be 0.
+
+The SRAMs are not in the chains, and their write enables come from registers
+that shift with the chains, so their contents are undefined after a scan test.
+Apply both resets and load the table again after it.
+
+Estimates and open items
+========================
+
+The SRAM has only a typical timing and power view. It is timed with a 10%
+derate each way, so the slack of every path through an SRAM is an estimate,
+and so are the block's power and its IR drop. The figures above that are
+estimates say so.
+
+The release run ended in SIGNOFF FAIL. These items stay open, each with its
+figure in the block's pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Figure
+     - For you
+   * - hold in ``shift``
+     - -28.0 ps at SS on one endpoint, from ``rst_n`` into the first stage of
+       its synchroniser, whose data input ``scan_en`` at 1 leaves unused
+     - the shift constraints lack the reset ports' hold exception that the
+       functional constraints have
+   * - slew
+     - up to 324.2 ps at SS on 10 pins, against 320 ps, one net in the
+       rounding unit
+     - inside the block
+   * - port buffers
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[3]``
+       meet logic without a port buffer
+     - these pins load and drive as the logic behind them does, which the
+       Liberty models give
+   * - clock-pin slew
+     - 75.9 ps at TT against 60 ps, on 19 of 5,105 clock pins
+     - inside the block
+   * - DRC
+     - 148 markers of the M6 maximum-width rule in the supply grid
+     - they show in your DRC of the block's layout
+   * - netlist against RTL
+     - the sign-off's RTL check fails, cause not found, while the synthesized
+       and final netlists are equivalent and every bench run passes on both
+     - none beyond the open sign-off
+
+Not available from the release run: TT views, a Liberty model of the shift
+mode, a dynamic IR-drop analysis, and any trial of the block in a top level
+(supply connection, pin access, LVS with the abstract).

@@ -89,4 +89,5 @@ sign-off run about 25 minutes.
 - `doc/plan.rst`: the block specification as a user guide, with the floorplan, clocking and the RTL freeze.
 - `doc/interface.rst`: ports, handshakes, registers, resets and colliding requests.
 - `doc/design_review.rst`: faults found in the plan and the test or run that covers each.
+- `doc/integration.rst`: integration notes for the core: views, pins, clocks and resets, table load, port budgets, supply, routing layers and scan.
 - `runs/`: the runs table, a record of each run that decided something, `signoff.csv` and report excerpts.
