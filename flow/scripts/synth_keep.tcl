@@ -10,3 +10,11 @@ select -assert-min 1 A:keep_hierarchy=1
 # rippled them, 420 ps over the period in the resolver.
 setattr -mod -set keep_hierarchy 1 rcu_resolve$* rcu_bcd_convert$* rcu_round$* rcu_exp_estimate$*
 select -assert-min 5 A:keep_hierarchy=1
+
+# Keep state registers and register arrays as written
+# Registers are paired with the RTL by name. One-hot recoding gives a state
+# register new bits under its old name, and merged memory ports fold the
+# elements of an array into one wide word, so both are left out here.
+setattr -set fsm_encoding {"none"} w:*
+memory_collect
+memory_map
