@@ -14,6 +14,9 @@ export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+# Repair setup to 10 ps, because routed parasitics took the last run's
+# worst setup path from its repair target to +6.4 ps.
+export SETUP_SLACK_MARGIN = 10
 
 # global route: the platform routes clocks on M4 to M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
