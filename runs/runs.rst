@@ -117,3 +117,23 @@ clock tree it uses placement parasitics and ideal clocks.
      - 148 deck markers judged (25,345 in rules that stock blocks break), 0 router markers
      - 9,804 cells, 36,256 die
      - 2026-12-22-release-run
+   * - closure trial 1 (supply grid, scan ports, margins)
+     - 3111e99 to f33d239 in a copy, synthesis of the first release run
+     - clock tree (global route stopped)
+     - +0.32 (clock tree, estimated)
+     - 0
+     - +15.0 (4,345 hold buffers)
+     - not reached
+     - not run
+     - 
+     - 2026-12-22-closure-trials
+   * - closure trial 2 (leaf buffers moved, chains reordered)
+     - f33d239 in a copy, placement of trial 1
+     - global route
+     - +0.55 (global route, estimated)
+     - 0
+     - +15.0 (2,284 + 145 hold buffers)
+     - 0
+     - not run
+     - 
+     - 2026-12-22-closure-trials
