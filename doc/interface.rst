@@ -413,8 +413,9 @@ reads them.
 To load the table, write DATA0 to DATA3 and then CMD for each of the 1,252
 words, and finally write 1 to CTRL. With CMD 2 you can load the generated
 table image, whose lines hold the check bits in bits [127:120]. Each word
-takes five accesses, about 100 ``clk`` cycles at 200 MHz ``svc_clk``, so the
-whole table takes about 125,000 cycles (150 us).
+takes five accesses, at least 24 ``svc_clk`` cycles at 200 MHz, so the whole
+table takes at least 150 us. The bench's master, which waits one idle cycle
+between accesses, takes 28.6 cycles a word (about 179 us for the table).
 
 TABLE_VALID and table errors
 ----------------------------
