@@ -62,7 +62,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, bench, mutants, coverage, flow through placement, floorplan and scan check, early sign-off run |
+| `make ci` | the test command: the flow through placement with the floorplan and scan check and the early sign-off run, side by side with the model checks, bench, mutants and coverage, each on pinned threads with its log in `build/ci/` |
 | `make signoff` | rebuilds everything to GDS, writes the hand-off views, runs the whole `signoff run signoff/talsi_rcu.toml` and then the own checks on the final database (`RECORD=1` renews `runs/signoff.csv`) |
 | `make views` | GDS, LEF abstract, Liberty at SS and at FF (each from its own session), final netlist, SPEF and SDC in `build/views/` |
 | `make place`, `cts`, `grt`, `route`, `fill`, `finish` | the flow up to that stage; `fill` runs the post-route timing ECO ahead of the fill cells |
@@ -72,6 +72,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11.
 | `make own-checks` | the project's own checks below, on the placed design (`CHECK_STAGE=6_final` for the routed one) |
 | `make check-floorplan` | holds the design and the flow's settings to the floorplan and scan targets |
 | `make slvt-share` | share of SLVT instances, against the specification's 32% |
+| `make clock-report` | clock insertion delay, skew and the worst clock-pin slew per clock over every register, at SS, TT and FF (`CHECK_STAGE=6_final`) |
 | `make multiplier-overflow` | global-routing overflow over the multiplier region (must be none) |
 | `make scan-flush` | shifts a stream through every scan chain of the netlist in Icarus |
 | `make reset-x`, `make reset-x-netlist` | four-state reset simulation in Icarus on the RTL, or on the netlist: no control output unknown after reset |
