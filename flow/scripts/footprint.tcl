@@ -1,16 +1,15 @@
 # Outline and pins
 
-# Keep the core area that the flow sized from the synthesized area at the
-# starting utilisation, but make the die itself twice as wide as tall, with
-# the core margin inside it.
+# Hold the outline frozen with the RTL. It was sized once, from the
+# synthesized area at the 46% starting utilisation, to a die twice as wide as
+# tall with the core margin inside it; later synthesis must not move it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set margin $::env(CORE_MARGIN)
-set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
-set height [expr {round($height * 100) / 100.0}]
-set width [expr {2 * $height}]
+set width 269.28
+set height 134.64
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
