@@ -73,7 +73,7 @@ define stage
 endef
 
 synth:
-	$(call stage,synth,1_synth.odb,1_*,$(SYNTH_DONT_USE),$(SYNTH_INPUTS),synth)
+	$(call stage,synth,1_synth.odb,clock_period.txt 1_*,$(SYNTH_DONT_USE),$(SYNTH_INPUTS),synth)
 
 floorplan: synth
 	$(call stage,floorplan,2_floorplan.odb,2_*,$(PNR_DONT_USE),$(FLOORPLAN_INPUTS),floorplan)
