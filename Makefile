@@ -97,24 +97,45 @@ fill: route
 finish: fill
 	$(call stage,finish,6_final.gds,6_*,$(PNR_DONT_USE),$(FINISH_INPUTS),finish)
 
-# hand-off views from the routed block; each Liberty corner in a session of its own
+# Hand-off views from the routed block. Each corner's Liberty model and each
+# mode's stand-alone constraints are written in sessions of their own and
+# checked against the routed netlist. ASAP7 has one set of extraction rules,
+# so the SS and FF parasitics are both the flow's one extraction, as in the
+# sign-off. A failed check leaves its view written and fails the target.
 VIEWS := build/views
+VIEW_CHECKS := build/checks/views
 flow-var = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
 views: finish
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEW_CHECKS)
+	rm -f $(VIEWS)/talsi_rcu.spef $(VIEWS)/talsi_rcu_func.sdc $(VIEWS)/talsi_rcu_shift.sdc
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/talsi_rcu.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/talsi_rcu.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/talsi_rcu.spef
-	cp constraints/func.sdc $(VIEWS)/talsi_rcu_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/talsi_rcu_shift.sdc
-	ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=constraints/func.sdc \
-	CORNER=ss LIBS="$(call flow-var,SLOW_LIB_FILES)" VIEWS=$(VIEWS) \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_views.tcl
-	ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=constraints/func.sdc \
-	CORNER=ff LIBS="$(call flow-var,FAST_LIB_FILES)" VIEWS=$(VIEWS) \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_views.tcl
-	ls -l $(VIEWS)
+	@failed=0; \
+	for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(call flow-var,SLOW_LIB_FILES)"; else libs="$(call flow-var,FAST_LIB_FILES)"; fi; \
+	  spef=$(VIEWS)/talsi_rcu_$$corner.spef; \
+	  cp $(FLOW_RESULTS)/6_final.spef $$spef; \
+	  echo "views: Liberty model at $$corner"; \
+	  ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$$spef SDC=constraints/func.sdc CORNER=$$corner LIBS="$$libs" \
+	  VIEWS=$(VIEWS) REPORTS=$(VIEW_CHECKS) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_views.tcl || failed=$$((failed + 1)); \
+	  for mode in func shift; do \
+	    echo "views: $$mode constraints at $$corner"; \
+	    ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$$spef SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	    OUT=$(VIEWS)/talsi_rcu_$${mode}_$$corner.sdc FIGURES=$(VIEW_CHECKS)/$${mode}_$$corner.slack \
+	      openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_handoff_sdc.tcl || failed=$$((failed + 1)); \
+	    NETLIST=$(VIEWS)/talsi_rcu.v SPEF=$$spef SDC=$(VIEWS)/talsi_rcu_$${mode}_$$corner.sdc LIBS="$$libs" \
+	    FIGURES=$(VIEW_CHECKS)/$${mode}_$$corner.slack \
+	      sta -no_splash -exit -threads $(NUM_CORES) flow/scripts/check_handoff_sdc.tcl || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	$(PYTHON) flow/scripts/check_views.py --netlist $(VIEWS)/talsi_rcu.v --lef $(VIEWS)/talsi_rcu.lef \
+	  --liberty $(VIEWS)/talsi_rcu_ss.lib $(VIEWS)/talsi_rcu_ff.lib --sdc $(VIEWS)/talsi_rcu_{func,shift}_{ss,ff}.sdc \
+	  --pins flow/pins.txt || failed=$$((failed + 1)); \
+	ls -l $(VIEWS); \
+	echo "views: $$failed checks failed"; \
+	test $$failed -eq 0
 
 # the own checks read the placed design unless a later stage is named
 CHECK_STAGE ?= 3_place
