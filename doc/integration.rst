@@ -57,20 +57,39 @@ The pin edges in this document are those of orientation R0.
    * - ``talsi_rcu_ff.spef``
      - parasitics of the fast corner
      - flat timing at FF, with ``talsi_rcu.v``
-   * - ``talsi_rcu_func.sdc``
-     - constraints of the functional mode
+   * - ``talsi_rcu_func_ss.sdc``, ``talsi_rcu_func_ff.sdc``
+     - constraints of the functional mode at SS and at FF, with the port
+       budgets as numbers and every exception under its reason
      - flat timing in ``func``, and the budgets and exceptions that your
        constraints must agree with
-   * - ``talsi_rcu_shift.sdc``
-     - constraints of scan shift
+   * - ``talsi_rcu_shift_ss.sdc``, ``talsi_rcu_shift_ff.sdc``
+     - constraints of scan shift at SS and at FF
      - flat timing in ``shift``
+   * - ``talsi_rcu_ss_notes.txt``, ``talsi_rcu_ff_notes.txt``
+     - what each Liberty model leaves out, with its size
+     - reading the models' margins
+
+The port budgets count from the clock's arrival at the block's own
+registers, which differs between the corners, so each mode has one
+constraint file a corner. Each was read alone into OpenSTA with the final
+netlist and SPEF and gave the same worst slack per mode and corner as the
+project's own constraints. The platform has one set of extraction rules, and
+the sign-off extracts once for all corners, so the SS and FF SPEF files hold
+the same parasitics. ``make views`` also checks that the netlist, the LEF,
+both Liberty files and the constraints agree on every port, and that each
+LEF pin lies on the edge, in the order and on the layer of the pin list
+(reports in ``build/checks/views``).
 
 The block's target is 850 MHz at SS, with hold checked at SS and FF, so use
 the SS views for setup and both corners for hold. The release run also timed
 the block at TT, but no TT views are written. Each Liberty model is written in
 the functional mode, in a session of its own, from the routed block with its
 corner's parasitics. It holds the clock tree's insertion as minimum and
-maximum clock-tree-path arcs on ``clk`` and ``svc_clk``. For scan shift, time
+maximum clock-tree-path arcs on ``clk`` and ``svc_clk``, and its output arcs
+are the block's own arrivals at the pins, wire included. In the session that
+writes it, the model agrees with the routed netlist's own timing at that
+corner to within 0.3 ps at every port. It has no on-chip variation and no
+earliest arrivals (see the notes files). For scan shift, time
 the block flat with the netlist, the SPEF and the shift constraints.
 
 The netlist instantiates ``fakeram_256x128`` five times, so gate-level
