@@ -137,3 +137,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - not run
      - 
      - 2026-12-22-closure-trials
+   * - post-route ECO with new cells, trial
+     - df75d78 (database of the first release run)
+     - detailed route of the changed nets, stopped at 60% of the first pass
+     - +6.4 (before rerouting, estimated)
+     - 0
+     - +25.1 (SS), +15.0 (FF), before rerouting
+     - 
+     - not reached
+     - 
+     - 2026-12-22-eco-trial
