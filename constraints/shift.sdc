@@ -40,8 +40,8 @@ set core_arrival [at_mean_arrival clk]
 set service_arrival [at_mean_arrival svc_clk]
 set port_budget [expr {0.40 * 10000}]
 
-# core-domain ports, resets included
-set core_inputs [get_ports {rst_n req_valid req_operand[*] req_dir req_rnd[*] req_tag[*] rsp_ready scan_en scan_in[*]}]
+# core-domain ports
+set core_inputs [get_ports {req_valid req_operand[*] req_dir req_rnd[*] req_tag[*] rsp_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {req_ready rsp_valid rsp_result[*] rsp_flags[*] rsp_table_err rsp_tag[*] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_arrival -max $port_budget $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
@@ -49,7 +49,7 @@ set_output_delay {*}$core_arrival -max $port_budget $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 
 # service-domain ports; chain 0 ends on the service-domain flops
-set service_inputs [get_ports {svc_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set service_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set service_outputs [get_ports {reg_ack reg_rdata[*] scan_out[0]}]
 set_input_delay {*}$service_arrival -max $port_budget $service_inputs
 set_input_delay {*}$service_arrival -min 0 $service_inputs
@@ -63,9 +63,13 @@ set_output_delay {*}$service_arrival -min 0 $service_outputs
 # included, keep their hold check.
 set_false_path -hold -from [get_clocks svc_clk] -to [get_clocks clk]
 
-# Drop the hold check from the reset ports. Each reset reaches only the
-# data input of its synchroniser's first stage (the sign-off crossing check
-# holds the raw resets to such chains), and scan_en at 1 leaves that input
-# unused, so the first stage shifts its scan input instead. Setup keeps the
-# port budget above.
+# Bound the asynchronous resets by one shift period and drop their hold
+# check, as in the functional mode. Each reset reaches only the data input
+# of its synchroniser's first stage (the sign-off crossing check holds the
+# raw resets to such chains), and scan_en at 1 leaves that input unused, so
+# the first stage shifts its scan input instead. The zero input delays give
+# the first stages a clocked arrival; the maximum delay sets the bound.
+set_input_delay {*}$core_arrival 0 [get_ports rst_n]
+set_input_delay {*}$service_arrival 0 [get_ports svc_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n svc_rst_n}]
 set_false_path -hold -from [get_ports {rst_n svc_rst_n}]
