@@ -80,3 +80,27 @@ close $stream
 # new routing.
 puts "eco: $swapped cells swapped to SLVT"
 eco_slack
+
+# Give every input port's net the port's name. The stitching puts a buffer
+# behind each scan input on a new net and leaves the port's name on the
+# buffer's output. The written netlist then reads that output as the port,
+# so the port and the buffer drive one net and the buffer's input none.
+set renamed 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    set free_name [string map {[ _ ] {}} $name]_net
+    if {[$block findNet $free_name] ne "NULL"} {
+      error "eco: cannot rename $name, $free_name is taken"
+    }
+    $other rename $free_name
+  }
+  $net rename $name
+  incr renamed
+}
+puts "eco: $renamed input ports' nets renamed to their ports"
