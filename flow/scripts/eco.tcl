@@ -76,6 +76,43 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
+# Speed up the clock buffer of each register whose clock pin is slow. The
+# sign-off holds clock pins to 60 ps at TT, and they read about 10% more at
+# SS, so 60 ps here leaves a margin. A swap that takes hold below zero, or
+# further below, is taken back.
+set clock_swaps 0
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[get_property $pin slew_max] <= 60.0 || [[$sink getMaster] isBlock]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst ni $clock_drivers} {
+      lappend clock_drivers $inst
+    }
+  }
+}
+foreach inst $clock_drivers {
+  set master [[$inst getMaster] getName]
+  set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]]
+  if {$faster eq "NULL" || $faster eq [$inst getMaster]} {
+    continue
+  }
+  set hold [sta::worst_slack_cmd min]
+  $inst swapMaster $faster
+  if {[sta::worst_slack_cmd min] < min(0.0, $hold)} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "eco: [$inst getName] kept as $master, hold would fail"
+    continue
+  }
+  puts "eco: [$inst getName] $master -> [$faster getName]"
+  incr clock_swaps
+}
+puts "eco: [llength $clock_drivers] clock drivers of slow clock pins, $clock_swaps swapped to SLVT"
+incr swapped $clock_swaps
+
 # Hold misses are left to the sign-off report, because a hold buffer needs
 # new routing.
 puts "eco: $swapped cells swapped to SLVT"
