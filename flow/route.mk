@@ -18,8 +18,9 @@ export HOLD_SLACK_MARGIN = 15
 # worst setup path from its repair target to +6.4 ps.
 export SETUP_SLACK_MARGIN = 10
 
-# global route: the platform routes clocks on M4 to M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
+# global route: the platform routes clocks on M4 to M7; repair keeps the
+# placement's fanout limit
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 
 # final report: M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
