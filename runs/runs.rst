@@ -147,3 +147,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - not reached
      - 
      - 2026-12-22-eco-trial
+   * - third release run
+     - 30d8476
+     - GDS, whole sign-off
+     - +0.9 (extracted)
+     - 0
+     - -0.014 (FF, one endpoint)
+     - 0
+     - 0 (M6.W.2 clean)
+     - 9,578 (cells)
+     - 2026-12-22-third-release-run

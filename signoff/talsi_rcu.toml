@@ -64,3 +64,8 @@ scheme = "qualified"
 from = ["crossing.cross_response"]
 to = ["regport.g_data[*].word", "regport.reg_rdata"]
 reason = "read data held by the core domain until the request falls; the service domain loads it when the synchronised acknowledge arrives"
+
+# registers whose next state is constant, which synthesis removes
+[[retimed]]
+registers = ["bcd_convert.g_lane[0].block_generate_q[2][0]", "estimate.entry_low_product[30]"]
+reason = "synthesis leaves no flop of either name: entry_low_product[30] loads 1 for every one of the 32 values of entry[4:0] (enumerated from its expression), and lane 0's block carry of block 0 at scale 2 is removed while lane 1's namesake is kept; the check found no partner for these two and every difference it saw came through them"

@@ -15,14 +15,22 @@ The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed dat
 
 ## Status
 
-The design is **not signed off**. One `make signoff` from a clean clone has
-taken the full-size block to GDS and the hand-off views and run the whole
-sign-off in both modes at SS, TT and FF with extracted parasitics. Its last
-verdict is SIGNOFF FAIL: 22 checks pass, and rtl, drc, clocks and
-electrical fail, with hold in `shift` open (record
-`runs/2026-12-22-release-run.rst`, figures in `runs/signoff.csv`). The RTL
-is frozen at commit e05f7a2 with the outline below (`doc/plan.rst`, RTL
-freeze).
+The design is **not signed off**. The third release run (clean clone of
+30d8476, `make finish` then the whole `signoff run`) took the full-size block
+to GDS and gave SIGNOFF FAIL with two misses left: one pin over the slew
+limit (`input99/A`, 327.3 ps against 320, a port buffer placed 140 um from
+its pin) and hold at FF missed by 0.014 ps on one scan-in path. The M6 width
+markers, clock-pin slew, scan-port buffers and shift hold at SS are closed
+in that run. The rtl check passes when run alone on that database with the
+two constant registers listed as removed by synthesis; the whole run
+predates that entry (record `runs/2026-12-22-third-release-run.rst`,
+figures in `runs/signoff.csv`). The table below still gives the first
+release run's figures where the third run has none of its own.
+
+Third release run, commit 30d8476: setup +0.9 ps at SS (extracted); hold
+-0.014 ps at FF (one endpoint); power 29.8 mW; 73,112 synthesized cells,
+9,578 um2 of cells; die 36,256 um2; drc, lvs, ir, routing, crossings,
+equiv, bench 16/16, gatesim 24/24, coverage and mutants pass.
 
 | target (Talsi-RCU block implementation specification) | measured | run | commit |
 |---|---|---|---|
