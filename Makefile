@@ -48,11 +48,12 @@ coverage:
 SYNTH_INPUTS := rtl/*.sv flow/config.mk flow/scripts/synth_keep.tcl constraints/func.sdc
 FLOORPLAN_HOOKS := $(addprefix flow/scripts/,footprint.tcl place_pins.tcl floorplan_post.tcl place_macros.tcl \
 	macro_place_post.tcl pdn.tcl check_supply.tcl flow_checks.tcl)
-PLACE_HOOKS := $(addprefix flow/scripts/,global_place_post.tcl detail_place_pre.tcl detail_place_post.tcl legalize_prepare.tcl)
+PLACE_HOOKS := $(addprefix flow/scripts/,global_place_post.tcl port_buffers.tcl detail_place_pre.tcl detail_place_post.tcl \
+	legalize_prepare.tcl fanout_limit.tcl)
 FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/pins.txt $(FLOORPLAN_HOOKS)
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) $(PLACE_HOOKS)
 CTS_INPUTS := $(PLACE_INPUTS) flow/route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl
-GRT_INPUTS := $(CTS_INPUTS)
+GRT_INPUTS := $(CTS_INPUTS) flow/scripts/global_route_pre.tcl
 ROUTE_INPUTS := $(GRT_INPUTS)
 FILL_INPUTS := $(ROUTE_INPUTS) flow/scripts/eco.tcl flow/scripts/extract.tcl
 FINISH_INPUTS := $(FILL_INPUTS) flow/scripts/layer_rc.tcl

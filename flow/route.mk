@@ -14,9 +14,10 @@ export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
-# Repair setup to 10 ps, because routed parasitics took the last run's
-# worst setup path from its repair target to +6.4 ps.
-export SETUP_SLACK_MARGIN = 10
+# Repair setup to 20 ps: routed parasitics took the worst setup path from
+# its 10 ps repair target to +6.4 ps in the first release run and from
+# +10.35 ps at global route to -0.6 ps in the third.
+export SETUP_SLACK_MARGIN = 20
 
 # global route: the platform routes clocks on M4 to M7; repair keeps the
 # placement's fanout limit

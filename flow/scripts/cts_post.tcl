@@ -147,6 +147,37 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # count from the mean clock arrival, then repair and legalise.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Repair the input ports' hold paths 15 ps inside the constraints. Their
+# budgets count from the register whose clock arrival is nearest the mean,
+# which the sign-off picks again on the routed tree: in the second and third
+# release runs the worst routed hold paths were all scan_in paths, at +2.5 to
+# -0.014 ps, after repair had left them 15 ps positive at global route. The
+# extra input delay is a second, earlier minimum on the same reference, so it
+# tightens hold only; it is written to the flow's later constraints, never to
+# the sign-off's. The resets have no hold check.
+set talsi_port_hold_margin 15
+if {[info commands at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set talsi_hold_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk svc_clk rst_n svc_rst_n}} {
+    lappend talsi_hold_inputs $port
+  }
+}
+set talsi_core_inputs {}
+set talsi_service_inputs {}
+foreach port $talsi_hold_inputs {
+  if {[string match reg_* [get_full_name $port]]} {
+    lappend talsi_service_inputs $port
+  } else {
+    lappend talsi_core_inputs $port
+  }
+}
+set_input_delay {*}[at_mean_arrival clk] -min -$talsi_port_hold_margin -add_delay $talsi_core_inputs
+set_input_delay {*}[at_mean_arrival svc_clk] -min -$talsi_port_hold_margin -add_delay $talsi_service_inputs
+puts "clock tree: [llength $talsi_core_inputs] clk and [llength $talsi_service_inputs] svc_clk input ports repaired for hold $talsi_port_hold_margin ps inside their budget"
 estimate_parasitics -placement
 report_clock_min_period
 repair_timing_helper

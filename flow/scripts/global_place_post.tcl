@@ -345,6 +345,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "scan: $port_buffers scan ports given a port buffer"
 puts "scan: stitched [llength $flops] flops into $chain_count chains, lengths [lmap c $chains {llength $c}] plus [llength $service_order] service-domain flops behind the lockup latch in chain 0"
 
+# hold every port buffer beside its pin
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+
 # fail on an unconstrained endpoint or an illegal macro
 estimate_parasitics -placement
 flow_check_endpoints
