@@ -49,7 +49,7 @@ SYNTH_INPUTS := rtl/*.sv flow/config.mk flow/scripts/synth_keep.tcl constraints/
 FLOORPLAN_HOOKS := $(addprefix flow/scripts/,footprint.tcl place_pins.tcl floorplan_post.tcl place_macros.tcl \
 	macro_place_post.tcl pdn.tcl check_supply.tcl flow_checks.tcl)
 PLACE_HOOKS := $(addprefix flow/scripts/,global_place_post.tcl port_buffers.tcl detail_place_pre.tcl detail_place_post.tcl \
-	legalize_prepare.tcl fanout_limit.tcl)
+	legalize_prepare.tcl repair_limits.tcl)
 FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/pins.txt $(FLOORPLAN_HOOKS)
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) $(PLACE_HOOKS)
 CTS_INPUTS := $(PLACE_INPUTS) flow/route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl

@@ -60,8 +60,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
-# design repair at placement splits nets above 32 loads (fanout_limit.tcl)
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/fanout_limit.tcl
+# design repair at placement splits nets above 32 loads and keeps slew
+# under 240 ps (repair_limits.tcl)
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_limits.tcl
 
 # Repair slew and capacitance 20% inside their limits, so that nets which
 # grow in detailed routing stay under them.

@@ -3,6 +3,68 @@
 source $::env(FLOW_SCRIPTS)/legalize_prepare.tcl
 set block [ord::get_db_block]
 
+# Hang every register that the tree left on a branch net on the nearest leaf
+# buffer of that branch. In the fourth release run the tree of round's
+# extract clock left round/fraction[21] on its first-level net, 182 um of
+# wire driving eleven leaf buffers, and its clock pin read 84.25 ps at TT
+# against the 60 ps limit, while every register on a leaf net stayed under.
+proc clock_tree_buffer {inst} {
+  return [expr {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]}]
+}
+set rehung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[clock_tree_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      set drives_registers 0
+      foreach load [$output getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![clock_tree_buffer $load_inst] && ![string match clkload* [$load_inst getName]]} {
+          set drives_registers 1
+        }
+      }
+      if {$drives_registers} {
+        lappend leaves $inst
+      }
+    } elseif {![string match clkload* [$inst getName]] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![clock_tree_buffer $driver] || [llength $leaves] == 0 || [llength $registers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts [format "clock tree: %s moved from branch %s to leaf %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$leaf_net getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr rehung
+  }
+}
+puts "clock tree: $rehung registers moved from branch nets to leaf nets"
+
 # Move each leaf buffer of the tree to the middle of its registers. The
 # H-tree of a long, thin sink region such as the request registers along the
 # south edge hands registers to leaf buffers up to 68 um away once the near

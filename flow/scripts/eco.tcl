@@ -61,7 +61,11 @@ for {set round 0} {$round < 10 && [eco_slack] < 0} {incr round} {
   }
 }
 
-# Speed up the driver of every net that breaks the slew limit.
+# Speed up the driver of every net that breaks the slew limit. The repair
+# sessions held slew under 240 ps (repair_limits.tcl) and wrote that limit to
+# the flow's constraints; the ECO judges the Liberty's 320 ps, as sign-off
+# does, so that it swaps no driver that meets the real limit.
+set_max_transition 320 [current_design]
 set slew_report $::env(RESULTS_DIR)/5_2_route_eco_slew.rpt
 report_check_types -max_slew -violators > $slew_report
 set stream [open $slew_report]
