@@ -157,3 +157,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - 0 (M6.W.2 clean)
      - 9,578 (cells)
      - 2026-12-22-third-release-run
+   * - fourth release run
+     - bf873ab
+     - GDS, whole sign-off
+     - +13.0 (extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 9,556 (cells)
+     - 2026-12-22-fourth-release-run
