@@ -167,3 +167,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - 0
      - 9,556 (cells)
      - 2026-12-22-fourth-release-run
+   * - release 1.0 run
+     - 492e1e8
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +10.7 (extracted)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 9,729 (cells)
+     - 2026-12-22-release-1.0-run
