@@ -112,7 +112,8 @@ been run.
      - core_reset on the RTL, and on the synthesized and final netlists
        (signoff gate-level runs from three random starts and from all ones)
      - passed (core_reset on the RTL, the synthesized netlist and the final
-       netlist of the release run, record "Release run")
+       netlist of the release 1.0 run, record "Release 1.0 run": bench 16
+       of 16, gatesim 24 of 24)
    * - R8
      - A CMD held through ``svc_rst_n`` was replayed after the reset with
        cleared staging data, writing an all-zero word.
@@ -152,10 +153,11 @@ been run.
        waveform.
      - signoff timing in both modes, and the scan shift simulation of the
        chain that holds the latch
-     - partly passed (release run: ``func`` timing passes at SS and FF, the
-       scan flush passes through all eight chains of the final netlist in a
-       zero-delay run, and ``shift`` missed hold on the crossing's payload
-       paths, which the next run drops with a written reason)
+     - passed (release 1.0 run: timing passes in ``func`` and ``shift`` at
+       SS, TT and FF, with shift setup +4.61 ns at SS, and the scan flush
+       passes through all eight chains of the final netlist in a zero-delay
+       run with the clocks in phase; the latch's timing under a skewed clock
+       was not simulated)
    * - R12
      - With ``rsp_ready`` held low for 100 cycles, the next conversion
        measures 100 cycles against the bound of 40, and rechecked cases fall
@@ -179,8 +181,8 @@ been run.
      - bench time of every run on the RTL (the twelve runs take 9.8 s in
        signoff's bench) and the gate-level runs on the synthesized and final
        netlists within signoff's time limits
-     - passed (release run; the gate-level time of each run is not
-       reported by the tool)
+     - passed (release 1.0 run: bench and gatesim within signoff's time
+       limits; the gate-level time of each run is not reported by the tool)
    * - R14
      - A ``reg_ack`` decoded from ``reg_req`` needs 2.5 + 2.5 + 0.15 ns of a
        5 ns period, and a ``req_ready`` formed from ``req_valid`` has 146 ps.
@@ -189,8 +191,8 @@ been run.
        reset.
      - the early sign-off run, and signoff port timing, port skew and setup
        over a whole run
-     - passed (release run: setup +0.78 ps at SS with every port path
-       timed, port skew 17.8 ps against 58.8 ps)
+     - passed (release 1.0 run: setup +10.7 ps at SS with every port path
+       timed, port skew 25.7 ps against 58.8 ps)
    * - R15
      - SLVT cells have the same area as LVT cells, so a delay-driven mapper
        takes them freely and can pass the 32% limit.
@@ -199,9 +201,10 @@ been run.
        return to LVT after routing, and the share is recorded per stage.
      - synthesis with SLVT barred (``SYNTH_DONT_USE`` in the Makefile), and
        ``make slvt-share`` at each stage
-     - passed (release run: 0 placed, 0.37% after the tree, 0.49% after
-       global route and routing). The share stays so far below the limit
-       that no swap back to LVT was written.
+     - passed (first release run: 0 placed, 0.37% after the tree, 0.49%
+       after global route and routing; release 1.0 run: 0.58% routed, 440
+       of 76,354 cells). The share stays so far below the limit that no
+       swap back to LVT was written.
    * - R16
      - 600.0 and 1000.0 share a binary exponent but need a different digit
        count, so the digit-count adjust takes three cycles, not one, and at
@@ -227,7 +230,8 @@ been run.
        and signoff's gate-level runs from an all-ones start, in which every
        flop, the crossing's request and payload included, powers up at 1
      - passed on the RTL (power_on fails on two copies of the RTL with the
-       guard removed); gate-level figures are in the release run's record
+       guard removed) and in the gate-level runs of the release 1.0 run
+       (gatesim 24 of 24, from three random starts and all ones)
    * - S2
      - A CMD that the core had already performed, held through
        ``svc_rst_n``, was performed again after the reset with the

@@ -15,12 +15,11 @@ each other, and a reset for each.
 What you see at the ports and registers is specified in the Talsi-RCU
 interface document, and the function in the Talsi-RCU block plan.
 
-The block is not signed off yet. Unless another run is named, every figure
-here comes from the release run (run record "Release run: first whole
-sign-off of the routed block", section "Second whole sign-off"). That run
-built the block from commit 45c825c, whose RTL is the RTL frozen at commit
-e05f7a2, up to detailed routing, and ran the post-route ECO, the views and the
-whole sign-off at commit df75d78. Its open items are listed at the end.
+The block is signed off: the release 1.0 run (run record "Release 1.0
+run") built it from a clean checkout of commit 492e1e8, whose RTL is the RTL
+frozen at commit e05f7a2, through GDS, the views and the whole sign-off, which
+gave SIGNOFF PASS. Unless another run is named, every figure here comes from
+that run. What stays open is listed at the end.
 
 Views
 =====
@@ -81,14 +80,14 @@ LEF pin lies on the edge, in the order and on the layer of the pin list
 (reports in ``build/checks/views``).
 
 The block's target is 850 MHz at SS, with hold checked at SS and FF, so use
-the SS views for setup and both corners for hold. The release run also timed
+the SS views for setup and both corners for hold. The release 1.0 run also timed
 the block at TT, but no TT views are written. Each Liberty model is written in
 the functional mode, in a session of its own, from the routed block with its
 corner's parasitics. It holds the clock tree's insertion as minimum and
 maximum clock-tree-path arcs on ``clk`` and ``svc_clk``, and its output arcs
 are the block's own arrivals at the pins, wire included. In the session that
 writes it, the model agrees with the routed netlist's own timing at that
-corner to within 0.3 ps at every port. It has no on-chip variation and no
+corner at all 728 port figures, within the view check's tolerance of 3.0 ps. It has no on-chip variation and no
 earliest arrivals (see the notes files). For scan shift, time
 the block flat with the netlist, the SPEF and the shift constraints.
 
@@ -102,7 +101,7 @@ Pins
 The block has 385 signal pins, all on the die edge, each a 0.024 x 0.240 um
 rectangle reaching 0.240 um into the outline. The tables give each group in
 the order of the pin list ``flow/pins.txt``, with the centres of its first and
-last pins from the block's south-west corner, as the release run's abstract
+last pins from the block's south-west corner, as the release 1.0 run's abstract
 places them.
 
 .. list-table:: South edge, M5, west to east, pitch about 0.92 um
@@ -304,7 +303,7 @@ plus 5 for each idle cycle between accesses.
      - 34
      - 213 us
 
-The measured figure is from the release run's bench run ``workload``, which
+The measured figure is from the first release run's bench run ``workload``, which
 runs ``svc_clk`` at 5 ns and loaded 48 words between ``clk`` cycles 49 and
 5,878 of the RTL simulation, 142.8 ns a word. The bench run ``full_table``
 loads all 1,252 words, but with ``svc_clk`` at 2 ns, so it does not measure
@@ -329,20 +328,21 @@ pins by the insertion delay below.
      - ``clk``
      - ``svc_clk``
    * - Mean arrival after the pin at SS
-     - 292.7 ps
-     - 199.6 ps
+     - 279.8 ps
+     - 193.6 ps
    * - Mean arrival after the pin at TT
-     - 217.7 ps
-     - 151.6 ps
+     - 207.4 ps
+     - 146.5 ps
    * - Mean arrival after the pin at FF
-     - 175.4 ps
-     - 125.1 ps
-   * - Largest distance of a port register from the mean at SS (limit 5% of
-       the period)
-     - 17.8 ps (58.8 ps)
-     - 10.1 ps (250 ps)
+     - 166.5 ps
+     - 120.4 ps
+   * - Largest distance of a port register from the mean at SS, over both
+       clocks (limit 5% of the period: 58.8 ps on ``clk``, 250 ps on
+       ``svc_clk``)
+     - 25.7 ps
+     - 25.7 ps or less
    * - Clock skew at SS
-     - 46.6 ps
+     - 64.9 ps
      -
 
 .. list-table:: Port budgets
@@ -395,12 +395,13 @@ The block closed these budgets with every input driven by
 ``clk``, 150 ps on ``svc_clk``, 8 ps hold uncertainty on both, and 5% on-chip
 variation on cells and nets. Use at least the same uncertainty on your side of
 these paths. Hold at the inputs was checked with 0 ps outside the block, and
-the release run left 7.4 ps at FF (``req_operand[85]``) and 3.3 ps at SS
-(``scan_in[0]``), so your inputs must not change before the block's mean
-register clock arrival.
+the release 1.0 run left 21.1 ps at FF and 30.8 ps at SS (``scan_in[7]``) in
+``func``, so your inputs must not change before the block's mean register
+clock arrival.
 
-In the release run, the functional mode met setup by 6.43 ps at SS and hold
-by 3.34 ps at SS and 7.43 ps at FF, with extracted parasitics.
+In the release 1.0 run, the functional mode met setup by 10.7 ps at SS and
+hold by 30.8 ps at SS and 7.2 ps at FF, with extracted parasitics; the worst
+output hold was 33.7 ps at FF.
 
 Power
 =====
@@ -430,7 +431,7 @@ rails, M5 and M6 straps at a 5.4 um pitch and M8 straps at a 21.6 um pitch.
      - 21.6 um
 
 Each VDD strap lies 2.0 um east of a VSS strap. Your grid must connect every
-one of the 25 straps. The drop analysis of the release run took each strap as
+one of the 25 straps. The drop analysis of the release 1.0 run took each strap as
 an ideal supply, so a strap that your grid leaves open, or feeds through a long
 path, makes the block's figure optimistic. The abstract obstructs M1 to M9
 over the block, so the connection must come from above M9, which in ASAP7 is
@@ -446,17 +447,17 @@ has not been tried.
      - In the block, from its straps
      - Left for your grid within the 3% per rail
    * - VDD
-     - 0.73% (5.14 mV)
-     - 2.27% (15.9 mV)
+     - 0.99% (6.92 mV)
+     - 2.01% (14.1 mV)
    * - VSS
-     - 0.56% (3.89 mV)
-     - 2.44% (17.1 mV)
+     - 0.86% (5.98 mV)
+     - 2.14% (15.0 mV)
 
 The drop of your grid up to the block's straps adds to the block's own, and
 the sum must stay within the 3% per rail of the Talsi-RCU block
 implementation specification (section "Clocks, modes and targets"). The
-block's share will be set again from the next release run. The analysis used
-30.1 mW, the power of the bench's workload run at TT, of which 24.6 mW is the
+block's share is that of the release 1.0 run. The analysis used
+29.9 mW, the power of the bench's workload run at TT, of which 24.6 mW is the
 SRAMs (their Liberty power and 2.5 mW each). The worst drop lies at the
 north-east SRAM, at (258.9, 90.4) um. Both figures rest on the SRAM's
 typical-only view and are estimates. Dynamic drop was not analysed.
@@ -470,7 +471,7 @@ M9 over the block, so route nothing across it and reach each pin from outside
 its edge, on the pin's own layer. The south edge holds 283 pins at about
 0.92 um on M5, so your routing toward the FPU needs the M5 tracks of that
 whole edge. The block's cells stop at its core, about 2 um inside each edge.
-Keep your cells and routing outside the whole outline. In the release run's
+Keep your cells and routing outside the whole outline. In the release 1.0 run's
 abstract the obstruction ends at x = 267.246 um, 2.03 um short of the east
 edge, which you must not take as room to route.
 
@@ -478,13 +479,13 @@ Scan
 ====
 
 Every flop of the block is a scan flop (``SDFHx1_ASAP7_75t_L``), stitched by
-location into eight chains of 638 flops each, 5,104 in all. Chain 0 takes 320
-core-domain flops, then the lockup latch ``scan_lockup_0``
+location into eight chains of 634 or 635 flops, 5,078 in all. Chain 0 takes
+317 core-domain flops, then the lockup latch ``scan_lockup_0``
 (``DLLx1_ASAP7_75t_L`` on the clock of the chain's last core-domain flop),
 then the 318 service-domain flops. ``scan_en`` is also the test enable of all
 37 clock gates, so every register group is clocked in shift.
 
-.. list-table:: Scan chains in the release run
+.. list-table:: Scan chains in the release 1.0 run
    :header-rows: 1
    :widths: 12 32 20 36
 
@@ -494,20 +495,24 @@ then the 318 service-domain flops. ``scan_en`` is also the test enable of all
      - Clocks
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 638
-     - ``clk`` (320), lockup latch, ``svc_clk`` (318)
-   * - 1 to 7
+     - 635
+     - ``clk`` (317), lockup latch, ``svc_clk`` (318)
+   * - 1 to 5
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 638 each
+     - 635 each
+     - ``clk``
+   * - 6 and 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 634 each
      - ``clk``
 
 To shift, hold ``scan_en`` at 1 and run ``clk`` and ``svc_clk`` at 100 MHz in
 phase, from one test clock. The shift constraints time both clocks together on
-one waveform. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` 638 shift
-cycles later, with the same polarity. The lockup latch is open while ``clk``
+one waveform. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` as many shift
+cycles later as its chain has flops, with the same polarity. The lockup latch is open while ``clk``
 is low, so it adds half a cycle and no shift, and it holds chain 0's last
 core-domain bit while ``clk`` is high for a ``svc_clk`` edge that arrives
-late. The release run's flush simulation (``make scan-flush``) changed the
+late. The release 1.0 run's flush simulation (``make scan-flush``) changed the
 scan inputs at the falling edge, sampled the outputs 4 ns after the rising
 edge, and passed all eight chains, with both clocks in phase only. In
 ``func``, ``scan_en`` must be 0.
@@ -524,41 +529,12 @@ derate each way, so the slack of every path through an SRAM is an estimate,
 and so are the block's power and its IR drop. The figures above that are
 estimates say so.
 
-The release run ended in SIGNOFF FAIL. These items stay open, each with its
-figure in the block's pending list.
+The release 1.0 run ended in SIGNOFF PASS, with an empty pending list: no
+sign-off item is open. Earlier release runs' misses (hold in ``shift`` from
+the resets, slew on long nets, port buffers, clock-pin slew, M6 width markers
+in the supply grid, the RTL check) were closed at their causes; the run
+records in ``runs/`` give each fix.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - Item
-     - Figure
-     - For you
-   * - hold in ``shift``
-     - -28.0 ps at SS on one endpoint, from ``rst_n`` into the first stage of
-       its synchroniser, whose data input ``scan_en`` at 1 leaves unused
-     - the shift constraints lack the reset ports' hold exception that the
-       functional constraints have
-   * - slew
-     - up to 324.2 ps at SS on 10 pins, against 320 ps, one net in the
-       rounding unit
-     - inside the block
-   * - port buffers
-     - ``scan_in[0]``, ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[3]``
-       meet logic without a port buffer
-     - these pins load and drive as the logic behind them does, which the
-       Liberty models give
-   * - clock-pin slew
-     - 75.9 ps at TT against 60 ps, on 19 of 5,105 clock pins
-     - inside the block
-   * - DRC
-     - 148 markers of the M6 maximum-width rule in the supply grid
-     - they show in your DRC of the block's layout
-   * - netlist against RTL
-     - the sign-off's RTL check fails, cause not found, while the synthesized
-       and final netlists are equivalent and every bench run passes on both
-     - none beyond the open sign-off
-
-Not available from the release run: TT views, a Liberty model of the shift
+Not available from the release 1.0 run: TT views, a Liberty model of the shift
 mode, a dynamic IR-drop analysis, and any trial of the block in a top level
 (supply connection, pin access, LVS with the abstract).

@@ -11,56 +11,59 @@ OpenROAD-flow-scripts at 850 MHz.
 
 ![Routed talsi_rcu: SRAMs in the north corners, the multiplier region in the middle, request and result pins on the south edge](doc/talsi_rcu_routed.png)
 
-The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed database of the first release run: grey SRAMs, orange multiplier cells in their region, dark blue scan flops, yellow M9 supply straps, pins in green.
+The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed database of the release 1.0 run: grey SRAMs, orange multiplier cells in their region, dark blue scan flops, yellow M9 supply straps, pins in green.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The third release run (clean clone of
-30d8476, `make finish` then the whole `signoff run`) took the full-size block
-to GDS and gave SIGNOFF FAIL with two misses left: one pin over the slew
-limit (`input99/A`, 327.3 ps against 320, a port buffer placed 140 um from
-its pin) and hold at FF missed by 0.014 ps on one scan-in path. The M6 width
-markers, clock-pin slew, scan-port buffers and shift hold at SS are closed
-in that run. The rtl check passes when run alone on that database with the
-two constant registers listed as removed by synthesis; the whole run
-predates that entry (record `runs/2026-12-22-third-release-run.rst`,
-figures in `runs/signoff.csv`). The table below still gives the first
-release run's figures where the third run has none of its own.
+Release 1.0 is commit 492e1e8. From a clean checkout of that commit with
+`build/` empty, `make finish NUM_CORES=8` took the full-size block to GDS in
+72 minutes, and `make signoff RECORD=1` built the hand-off views (0 view
+checks failed), ran the whole `signoff run signoff/talsi_rcu.toml` and the
+own checks on the final database: **SIGNOFF PASS**, 27 checks passed, none
+open, and the own checks passed 7 of 7 (record
+`runs/2026-12-22-release-1.0-run.rst`, figures in `runs/signoff.csv`).
+`signoff/pending` is empty. The verdict of the release bars
+(`signoff run --release`) on the same database is given in the run record.
 
-Third release run, commit 30d8476: setup +0.9 ps at SS (extracted); hold
--0.014 ps at FF (one endpoint); power 29.8 mW; 73,112 synthesized cells,
-9,578 um2 of cells; die 36,256 um2; drc, lvs, ir, routing, crossings,
-equiv, bench 16/16, gatesim 24/24, coverage and mutants pass.
+What stays open is outside the sign-off: the SRAM has only a typical
+timing and power view, so paths through the SRAMs, power and IR drop are
+estimates; no top level has yet been built against the block's views; the
+post-route ECO can swap threshold voltage only, so a miss after routing that
+needs a new cell must go back to the flow.
+
+## Targets and results
+
+Every figure below comes from the release 1.0 run at commit 492e1e8 unless
+another run is named; timing is with extracted parasitics.
 
 | target (Talsi-RCU block implementation specification) | measured | run | commit |
 |---|---|---|---|
-| every result bit exact against the reference model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from three random starts and all ones (gatesim 24 of 24) | release run | df75d78 |
-| latency at most 40 cycles, 80 with a recheck | 39 and 73 | release run | df75d78 |
-| coverage, 90% of lines and branches | 99.4% of lines, 99.2% of branches | release run | df75d78 |
-| mutants caught | 29 of 30 and 20 of 20 | release run | df75d78 |
-| about 48,000 cells (an estimate; locked limit 96,000) | 73,969 synthesized, 77,760 placed | release run | df75d78 |
-| outline 2:1 from 46% starting utilization | die 269.28 x 134.64 um (36,256 um2), 46.3% | release run | df75d78 |
-| 850 MHz at SS, 0.63 V, 100 C | setup +6.43 ps (func, extracted; paths through the SRAMs are estimates) | release run | df75d78 |
-| hold at SS and FF | func +3.34 ps (SS), +7.43 ps (FF); **shift -28.0 ps** at SS, one endpoint | release run | df75d78 |
-| service clock 200 MHz | met (period 5 ns in func) | release run | df75d78 |
-| port budgets, uncertainty, derates, both modes | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3; port skew 17.8 ps | release run | df75d78 |
-| scan shift at 100 MHz through eight balanced chains | eight chains of 638 flops; setup in shift +4.59 ns; all eight flush (`make scan-flush`) | release run | df75d78 |
-| SLVT on at most 32% of instances | 0.49% routed (379 of 77,760) | `make slvt-share` | df75d78 |
-| static IR drop within 3% per rail, SRAMs at 2.5 mW | 0.73% (5.1 mV) at 30.1 mW, an estimate on the SRAMs' views | release run | df75d78 |
-| no global-routing overflow over the multiplier | none anywhere | `make multiplier-overflow` | df75d78 |
-| signals on M1 to M7, power on M8 and M9 | routing check passes (no signal above M7, 0 router markers, no open) | release run | df75d78 |
-| DRC and LVS | LVS passes; **148 DRC markers** (M6 maximum width) | release run | df75d78 |
-| slew, capacitance and fanout | **10 pins over the 320 ps slew limit** at SS; **clock-pin slew 75.9 ps** at TT against 60; four scan ports without a port buffer | release run | df75d78 |
-| clock-domain crossings | crossings 7 of 7 | release run | df75d78 |
-| netlist against RTL | equiv passes; **rtl fails** (2,540 registers), cause not found | release run | df75d78 |
-| no control output unknown after reset | 10 of 10 on the RTL, 8 of 8 on the final netlist (`make reset-x`, `make reset-x-netlist`) | release run | df75d78 |
+| every result bit exact against the reference model | bench 16 of 16 items on the RTL; gatesim 24 of 24 on the synthesized and final netlists from three random starts and all ones | release 1.0 | 492e1e8 |
+| latency at most 40 cycles, 80 with a recheck | 39 and 73 | release 1.0 | 492e1e8 |
+| coverage, 90% of lines and branches | 99.4% of lines, 99.2% of branches | release 1.0 | 492e1e8 |
+| mutants caught | 29 of 30 and 20 of 20 control mutants | release 1.0 | 492e1e8 |
+| about 48,000 cells (an estimate; locked limit 96,000) | 73,112 synthesized, 76,354 placed (the plan gives the per-unit counts) | release 1.0 | 492e1e8 |
+| outline at most 36,256 um2 (locked), 2:1 | die 269.28 x 134.64 um (36,255.9 um2), 48.7% utilisation | release 1.0 | 492e1e8 |
+| 850 MHz at SS, 0.63 V, 100 C | setup +10.7 ps at SS (func); paths through the SRAMs are estimates | release 1.0 | 492e1e8 |
+| hold at SS and FF, both modes | +30.8 ps at SS, +7.2 ps at FF, in func and shift | release 1.0 | 492e1e8 |
+| service clock 200 MHz | met (period 5 ns in func) | release 1.0 | 492e1e8 |
+| port budgets, uncertainty, derates, both modes | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3; port skew 25.7 ps | release 1.0 | 492e1e8 |
+| scan shift at 100 MHz through eight balanced chains | eight chains of 634 to 635 flops; setup in shift +4.61 ns; all eight flush (`make scan-flush`) | release 1.0 | 492e1e8 |
+| clock-pin slew at most 60 ps at TT | 53.7 ps; clock skew 64.9 ps | release 1.0 | 492e1e8 |
+| SLVT on at most 32% of instances | 0.58% (440 of 76,354) | `make slvt-share` in the release 1.0 run | 492e1e8 |
+| static IR drop within 3% per rail, SRAMs at 2.5 mW | VDD 0.99% (6.92 mV), VSS 0.86% (5.98 mV) at 29.9 mW, an estimate on the SRAMs' views | release 1.0 | 492e1e8 |
+| no global-routing overflow over the multiplier | none anywhere | `make multiplier-overflow` in the release 1.0 run | 492e1e8 |
+| signals on M2 to M7, power on M8 and M9 | routing check passes (no signal above M7, 0 router markers) | release 1.0 | 492e1e8 |
+| DRC and LVS | 0 DRC markers; LVS passes | release 1.0 | 492e1e8 |
+| slew, capacitance and fanout | electrical 13 of 13, no pin over a limit | release 1.0 | 492e1e8 |
+| clock-domain crossings | crossings 7 of 7 | release 1.0 | 492e1e8 |
+| netlist against RTL | equiv and rtl pass | release 1.0 | 492e1e8 |
+| no control output unknown after reset | 10 of 10 on the RTL, 8 of 8 on the final netlist (`make reset-x`, `make reset-x-netlist`) | release 1.0 | 492e1e8 |
+| power | 29.9 mW on the bench's workload at TT, 24.6 mW of it the SRAMs (an estimate) | release 1.0 | 492e1e8 |
 
-Closed: function, latency, coverage and mutants, setup at SS, hold in
-`func`, port budgets, crossings, IR drop, SLVT share, overflow, routing and
-LVS. Open, each in `signoff/pending` with its figure: hold in `shift` from
-`rst_n`, slew on one net, four scan-port buffers, clock-pin slew, 148 M6
-width markers, and the rtl check. The hand-off views (`make views`) were
-built from the routed database of this run.
+Closed: every check of the sign-off. The runs that closed the last misses
+are in `runs/` (third and fourth release runs, then release 1.0); the runs
+table is `runs/runs.rst`.
 
 ## Using it
 
@@ -89,9 +92,11 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11.
 
 `build/` holds every result and can be a link to a cache folder. A flow stage
 runs again only when the content of its inputs changes, so a fresh checkout
-keeps the results in an existing `build/`. On eight threads the flow takes
-about 2 h 45 min to GDS (detailed routing 1 h 53 min), and the whole
-sign-off run about 25 minutes.
+keeps the results in an existing `build/`. On eight threads the flow took
+72 minutes to GDS in the release 1.0 run (detailed routing 49 minutes, 27 GB
+of memory), the views 13 minutes on four threads and the whole sign-off run
+13 minutes on eight; an earlier machine of the same kind took about 2.4
+times as long.
 
 ## Documents
 
