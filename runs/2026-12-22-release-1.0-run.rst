@@ -92,4 +92,8 @@ Release bars
 ------------
 
 ``signoff run signoff/talsi_rcu.toml --release -j 8 --out
-build/signoff/release`` on the same database: see the verdict below.
+build/signoff/release`` on the same database (eight threads, 14.5 min):
+**SIGNOFF PASS**, 28 passed; the record check passed 22 of 22 items against
+the ``runs/signoff.csv`` written by the whole run; not applicable: lock (no
+locked copy beside the clone), frozen, antenna (the kit has no antenna
+rules), rebuilt, levels, faults.

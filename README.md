@@ -22,8 +22,9 @@ checks failed), ran the whole `signoff run signoff/talsi_rcu.toml` and the
 own checks on the final database: **SIGNOFF PASS**, 27 checks passed, none
 open, and the own checks passed 7 of 7 (record
 `runs/2026-12-22-release-1.0-run.rst`, figures in `runs/signoff.csv`).
-`signoff/pending` is empty. The verdict of the release bars
-(`signoff run --release`) on the same database is given in the run record.
+`signoff/pending` is empty. The release bars (`signoff run
+signoff/talsi_rcu.toml --release`) on the same database also gave
+**SIGNOFF PASS**, 28 checks passed with the run record's figures.
 
 What stays open is outside the sign-off: the SRAM has only a typical
 timing and power view, so paths through the SRAMs, power and IR drop are
