@@ -19,7 +19,9 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-.PHONY: clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
+ECO_TARGETS := eco-src eco-synth eco-patch eco-patch-run eco-route eco-route-run eco-timing eco-timing-run \
+	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-bench eco-signoff-run eco-own-checks
+.PHONY: $(ECO_TARGETS) clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
 
@@ -103,27 +105,31 @@ finish: fill
 # checked against the routed netlist. ASAP7 has one set of extraction rules,
 # so the SS and FF parasitics are both the flow's one extraction, as in the
 # sign-off. A failed check leaves its view written and fails the target.
-VIEWS := build/views
-VIEW_CHECKS := build/checks/views
+VIEWS ?= build/views
+VIEW_CHECKS ?= build/checks/views
+VIEW_RESULTS ?= $(VIEW_RESULTS)
 flow-var = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
 views: finish
+	$(MAKE) --no-print-directory views-write
+
+views-write:
 	mkdir -p $(VIEWS) $(VIEW_CHECKS)
 	rm -f $(VIEWS)/talsi_rcu.spef $(VIEWS)/talsi_rcu_func.sdc $(VIEWS)/talsi_rcu_shift.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/talsi_rcu.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/talsi_rcu.v
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/talsi_rcu.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/talsi_rcu.v
 	@failed=0; \
 	for corner in ss ff; do \
 	  if [ $$corner = ss ]; then libs="$(call flow-var,SLOW_LIB_FILES)"; else libs="$(call flow-var,FAST_LIB_FILES)"; fi; \
 	  spef=$(VIEWS)/talsi_rcu_$$corner.spef; \
-	  cp $(FLOW_RESULTS)/6_final.spef $$spef; \
+	  cp $(VIEW_RESULTS)/6_final.spef $$spef; \
 	  echo "views: Liberty model at $$corner"; \
-	  ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$$spef SDC=constraints/func.sdc CORNER=$$corner LIBS="$$libs" \
+	  ODB=$(VIEW_RESULTS)/6_final.odb SPEF=$$spef SDC=constraints/func.sdc CORNER=$$corner LIBS="$$libs" \
 	  VIEWS=$(VIEWS) REPORTS=$(VIEW_CHECKS) \
 	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_views.tcl || failed=$$((failed + 1)); \
 	  for mode in func shift; do \
 	    echo "views: $$mode constraints at $$corner"; \
-	    ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$$spef SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	    ODB=$(VIEW_RESULTS)/6_final.odb SPEF=$$spef SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" \
 	    OUT=$(VIEWS)/talsi_rcu_$${mode}_$$corner.sdc FIGURES=$(VIEW_CHECKS)/$${mode}_$$corner.slack \
 	      openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_handoff_sdc.tcl || failed=$$((failed + 1)); \
 	    NETLIST=$(VIEWS)/talsi_rcu.v SPEF=$$spef SDC=$(VIEWS)/talsi_rcu_$${mode}_$$corner.sdc LIBS="$$libs" \
@@ -141,19 +147,23 @@ views: finish
 # the own checks read the placed design unless a later stage is named
 CHECK_STAGE ?= 3_place
 OVERFLOW_STAGE ?= 3_place
+CHECK_RESULTS ?= $(FLOW_RESULTS)
+CHECKS ?= build/checks
+RESET_X_NETLIST_DIR ?= build/reset_x/netlist
+SCAN_FLUSH_DIR ?= build/scan_flush
 
 check-floorplan:
 	openroad -python -exit flow/scripts/check_floorplan.py \
-		--odb $(FLOW_RESULTS)/$(CHECK_STAGE).odb --synth-odb $(FLOW_RESULTS)/1_synth.odb --chains
+		--odb $(CHECK_RESULTS)/$(CHECK_STAGE).odb --synth-odb $(CHECK_RESULTS)/1_synth.odb --chains
 
 # share of SLVT cells in the placed design
 slvt-share:
-	openroad -python -exit flow/scripts/check_slvt_share.py --odb $(FLOW_RESULTS)/$(CHECK_STAGE).odb --limit 32
+	openroad -python -exit flow/scripts/check_slvt_share.py --odb $(CHECK_RESULTS)/$(CHECK_STAGE).odb --limit 32
 
 # global-routing overflow over the multiplier region
 multiplier-overflow:
 	mkdir -p build/checks
-	ODB=$(FLOW_RESULTS)/$(OVERFLOW_STAGE).odb REPORT=$(CURDIR)/build/checks/multiplier_congestion.rpt \
+	ODB=$(CHECK_RESULTS)/$(OVERFLOW_STAGE).odb REPORT=$(CURDIR)/build/checks/multiplier_congestion.rpt \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 		openroad -exit -no_splash flow/scripts/check_multiplier_overflow.tcl
 
@@ -162,20 +172,20 @@ reset-x:
 	FLOW_HOME=$(FLOW_HOME) tests/reset_x/run.sh
 
 reset-x-netlist:
-	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=build/reset_x/netlist tests/reset_x/run.sh --netlist $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(RESET_X_NETLIST_DIR) tests/reset_x/run.sh --netlist $(CHECK_RESULTS)/$(CHECK_STAGE).odb
 
 # shift a stream through every scan chain of the placed or final netlist
 scan-flush:
-	NUM_CORES=3 tests/scan_flush/run.sh $(FLOW_RESULTS)/$(CHECK_STAGE).odb \
+	NUM_CORES=3 SCAN_FLUSH_OUT=$(CURDIR)/$(SCAN_FLUSH_DIR) tests/scan_flush/run.sh $(CHECK_RESULTS)/$(CHECK_STAGE).odb \
 		$(FLOW_WORK)/reports/asap7/talsi_rcu/base/scan_chains$(if $(filter 3_%,$(CHECK_STAGE)),,_cts).txt
 
 # clock insertion delay and skew per clock over the whole tree, at each corner
 clock-report:
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	for corner in ss tt ff; do \
 	  case $$corner in ss) libs="$(call flow-var,SLOW_LIB_FILES)";; tt) libs="$(call flow-var,TYPICAL_LIB_FILES)";; ff) libs="$(call flow-var,FAST_LIB_FILES)";; esac; \
-	  ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb SPEF=$(FLOW_RESULTS)/$(CHECK_STAGE).spef SDC=constraints/func.sdc \
-	  CORNER=$$corner LIBS="$$libs" REPORT=build/checks/clock_report_$$corner.txt \
+	  ODB=$(CHECK_RESULTS)/$(CHECK_STAGE).odb SPEF=$(CHECK_RESULTS)/$(CHECK_STAGE).spef SDC=constraints/func.sdc \
+	  CORNER=$$corner LIBS="$$libs" REPORT=$(CHECKS)/clock_report_$$corner.txt \
 	    openroad -exit -no_splash -threads 2 flow/scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -185,8 +195,12 @@ clock-report:
 SIGNOFF_OUT := build/signoff/talsi_rcu
 OWN_CHECKS := check-floorplan slvt-share multiplier-overflow scan-flush reset-x reset-x-netlist clock-report
 
-signoff: views
-	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own-checks
+signoff: views eco-views
+	@release=0; ecos=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own-checks || release=1; \
+	$(MAKE) --no-print-directory -k -j 2 eco-signoff-run eco-own-checks || ecos=1; \
+	echo "signoff: release 1.0 $$([ $$release -eq 0 ] && echo passed || echo failed), $(ECO) $$([ $$ecos -eq 0 ] && echo passed || echo failed)"; \
+	[ $$release -eq 0 ] && [ $$ecos -eq 0 ]
 
 signoff-run:
 	signoff run $(CONFIG) -j $(WHOLE_SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
@@ -210,7 +224,7 @@ early:
 # What CI runs on every landing, as lanes side by side. A lane runs its steps
 # in order on the threads after its colon. A step after a failed one in the
 # same lane is not run, and counts as failed.
-CI_STEPS := synth,floorplan,place,check-floorplan,early:8 model:1 bench:2 mutants:3 coverage:2
+CI_STEPS := synth,floorplan,place,check-floorplan,early:8 model:1 bench,eco-bench:2 mutants:3 coverage:2
 
 # Each step writes build/ci/STEP.log, printed whole when the step ends so
 # that the lanes' output does not interleave. A step without a result fails.
@@ -259,6 +273,145 @@ ci:
 	done; \
 	echo "CI: $$passed passed, $$failed failed, $$lanes_failed lanes failed, in $$((SECONDS / 60))m$$((SECONDS % 60))s"; \
 	[ $$failed -eq 0 ] && [ $$lanes_failed -eq 0 ]
+
+# Release 1.1 as an ECO on the routed release database. rtl/, the flow and
+# its scripts stay as released; the change is a patch that make applies to a
+# copy, synthesized with the release's synthesis settings.
+ECO := eco1
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/talsi_rcu/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_CONFIG := signoff/talsi_rcu_$(ECO).toml
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	cd $(ECO_SRC) && for patch in $(addprefix $(CURDIR)/,$(ECO_PATCHES)); do \
+	  echo "eco-src: $$patch"; patch -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+ECO_SYNTH_INPUTS := eco/$(ECO)/rtl.patch rtl/*.sv flow/config.mk flow/scripts/synth_keep.tcl constraints/func.sdc
+
+eco-synth: eco-src
+	@mkdir -p $(FLOW_WORK)
+	@if [ -f $(ECO_RESULTS)/1_2_yosys.v ] && sha256sum $(ECO_SYNTH_INPUTS) | cmp -s - $(FLOW_WORK)/$(ECO)-synth.sha256; then \
+	  echo "eco-synth: inputs unchanged, results kept"; \
+	else \
+	  rm -rf $(FLOW_WORK)/$(ECO)-synth.sha256 $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/talsi_rcu/$(ECO); \
+	  sha256sum $(ECO_SYNTH_INPUTS) > $(FLOW_WORK)/$(ECO)-synth.sha256.next && \
+	  files="$(CURDIR)/$(ECO_SRC)/rtl/rcu_pkg.sv $$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | grep -v /rcu_pkg.sv | sort | tr "\n" " ")" && \
+	  $(ORFS) FLOW_VARIANT=$(ECO) DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_FILES="$$files" \
+	    $(ECO_RESULTS)/1_2_yosys.v && \
+	  mv $(FLOW_WORK)/$(ECO)-synth.sha256.next $(FLOW_WORK)/$(ECO)-synth.sha256; \
+	fi
+
+# Run an ECO step only when the content of its inputs changed since the
+# stamp of its last run.
+define eco_step
+	@mkdir -p $(ECO_BUILD)
+	@if [ -f $(2) ] && sha256sum $(3) | cmp -s - $(ECO_BUILD)/$(1).sha256; then \
+	  echo "$(1): inputs unchanged, results kept"; \
+	else \
+	  rm -f $(ECO_BUILD)/$(1).sha256 $(2) && sha256sum $(3) > $(ECO_BUILD)/$(1).sha256.next && \
+	  $(MAKE) --no-print-directory $(1)-run && mv $(ECO_BUILD)/$(1).sha256.next $(ECO_BUILD)/$(1).sha256; \
+	fi
+endef
+
+# the patch: the new netlist's cones cut at nets of the routed netlist
+ECO_LIBS = $(call flow-var,SLOW_LIB_FILES)
+ECO_PATCH_INPUTS := $(FLOW_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v eco/build_patch.py
+
+eco-patch: eco-synth finish
+	$(call eco_step,eco-patch,$(ECO_BUILD)/patch.tcl,$(ECO_PATCH_INPUTS))
+
+eco-patch-run:
+	libs="$(ECO_LIBS)"; read="$$(for lib in $$libs; do echo -n "read_liberty -lib $$lib; "; done)"; \
+	yosys -q -p "$$read read_verilog $(FLOW_RESULTS)/6_final.v; hierarchy -top talsi_rcu; write_json $(ECO_BUILD)/routed.json" && \
+	yosys -q -p "$$read read_verilog $(ECO_RESULTS)/1_2_yosys.v; hierarchy -top talsi_rcu; setattr -mod -unset keep_hierarchy *; \
+	  flatten; write_json $(ECO_BUILD)/new.json" && \
+	rm -rf $(ECO_BUILD)/proofs && \
+	$(PYTHON) eco/build_patch.py --old $(ECO_BUILD)/routed.json --new $(ECO_BUILD)/new.json \
+	  --liberty $$(echo $$libs | tr ' ' '\n' | grep -v fakeram) --prefix $(ECO) --inserted-ports 'scan_out*' \
+	  --no-load 'power_table.read_register*' 'power_table.g_bank*' \
+	  --tcl $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/patch.txt --proofs $(ECO_BUILD)/proofs
+
+# the ECO session: patch, place, repair and route on the routed release database
+ECO_ROUTE_INPUTS := $(ECO_PATCH_INPUTS) $(ECO_BUILD)/patch.tcl eco/eco.tcl $(FLOW_RESULTS)/6_final.odb
+
+eco-route: eco-patch
+	$(call eco_step,eco-route,$(ECO_RESULTS)/5_2_route.odb,$(ECO_ROUTE_INPUTS))
+
+eco-route-run:
+	START_ODB=$(FLOW_RESULTS)/6_final.odb START_SPEF=$(FLOW_RESULTS)/6_final.spef PATCH_TCL=$(CURDIR)/$(ECO_BUILD)/patch.tcl \
+	ECO_REPORT=$(CURDIR)/$(ECO_BUILD)/session.txt ECO_PREFIX=$(ECO) OUT_ODB=$(ECO_RESULTS)/5_2_route.odb \
+	  $(ORFS) FLOW_VARIANT=$(ECO) DONT_USE_CELLS="$(PNR_DONT_USE)" RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	test -f $(ECO_RESULTS)/5_2_route.odb
+
+# extract the whole block and time it in both modes at SS, TT and FF
+eco-timing: eco-route
+	$(call eco_step,eco-timing,$(ECO_BUILD)/timing/summary.txt,$(ECO_ROUTE_INPUTS) eco/check_timing.tcl)
+
+eco-timing-run:
+	rm -rf $(ECO_BUILD)/timing && mkdir -p $(ECO_BUILD)/timing
+	ODB=$(ECO_RESULTS)/5_2_route.odb SPEF=$(ECO_BUILD)/timing/routed.spef RCX_RULES=$(call flow-var,RCX_RULES) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl > $(ECO_BUILD)/timing/extract.log 2>&1
+	@failed=0; pids=(); \
+	for corner in ss tt ff; do \
+	  case $$corner in ss) libs="$(call flow-var,SLOW_LIB_FILES)";; tt) libs="$(call flow-var,TYPICAL_LIB_FILES)";; ff) libs="$(call flow-var,FAST_LIB_FILES)";; esac; \
+	  for mode in func shift; do \
+	    ODB=$(ECO_RESULTS)/5_2_route.odb SPEF=$(ECO_BUILD)/timing/routed.spef SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    LIBS="$$libs" FIGURES=$(ECO_BUILD)/timing/$${mode}_$$corner.txt ECO_PREFIX=$(ECO) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	      openroad -exit -no_splash -threads 2 eco/check_timing.tcl > $(ECO_BUILD)/timing/$${mode}_$$corner.log 2>&1 & pids+=($$!); \
+	  done; \
+	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || failed=$$((failed + 1)); done; \
+	grep -h "^check_timing:" $(ECO_BUILD)/timing/*.log; \
+	if [ $$failed -ne 0 ]; then echo "eco-timing: $$failed sessions failed"; exit 1; fi; \
+	for file in $(ECO_BUILD)/timing/{func,shift}_{ss,tt,ff}.txt; do \
+	  awk -v name=$$(basename $$file .txt) '{ printf "%-10s %-12s %8.1f\n", name, $$1, $$2 }' $$file; \
+	done > $(ECO_BUILD)/timing/summary.next; \
+	cat $(ECO_BUILD)/timing/summary.next; \
+	if awk '$$3 < 0 { bad = 1 } END { exit !bad }' $(ECO_BUILD)/timing/summary.next; then \
+	  echo "eco-timing: a path fails; the ECO needs another round"; exit 1; \
+	fi; \
+	mv $(ECO_BUILD)/timing/summary.next $(ECO_BUILD)/timing/summary.txt
+
+# fill, final report, GDS and views of the patched block
+eco-fill: eco-timing
+	$(call eco_step,eco-fill,$(ECO_RESULTS)/5_route.odb,$(ECO_ROUTE_INPUTS) eco/fill.tcl)
+
+eco-fill-run:
+	IN_ODB=$(ECO_RESULTS)/5_2_route.odb OUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	  $(ORFS) FLOW_VARIANT=$(ECO) RUN_SCRIPT=$(CURDIR)/eco/fill.tcl RUN_LOG_NAME_STEM=5_eco_fill run
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	test -f $(ECO_RESULTS)/5_route.odb
+
+eco-finish: eco-fill
+	$(call eco_step,eco-finish,$(ECO_RESULTS)/6_final.gds,$(ECO_ROUTE_INPUTS) eco/fill.tcl $(FINISH_INPUTS))
+
+eco-finish-run:
+	$(ORFS) FLOW_VARIANT=$(ECO) DONT_USE_CELLS="$(PNR_DONT_USE)" do-finish do-gds
+
+eco-views: eco-finish
+	$(MAKE) --no-print-directory views-write VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views \
+	  VIEW_CHECKS=$(ECO_BUILD)/checks/views
+
+# the patched copy's bench, and the ECO's whole sign-off with its own checks
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$(ECO)-bench
+
+ECO_SIGNOFF_OUT := build/signoff/talsi_rcu_$(ECO)
+ECO_OWN_CHECKS := slvt-share scan-flush reset-x-netlist clock-report
+
+eco-signoff-run:
+	signoff run $(ECO_CONFIG) -j $(WHOLE_SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record)
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_STAGE=6_final \
+	  CHECK_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_BUILD)/checks RESET_X_NETLIST_DIR=$(ECO_BUILD)/reset_x \
+	  SCAN_FLUSH_DIR=$(ECO_BUILD)/scan_flush
 
 clean:
 	rm -rf build/flow build/signoff

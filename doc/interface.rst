@@ -134,7 +134,8 @@ so no output depends on an input in the same cycle.
      - out
      - 32
      - ``svc_clk``
-     - read data, valid while ``reg_ack`` is high after a read
+     - read data, valid while ``reg_ack`` is high after a read or an ERRORS
+       write
    * - ``scan_en``
      - in
      - 1
@@ -265,8 +266,9 @@ An access is a four-phase handshake on ``svc_clk``:
 
 #. You drive ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raise ``reg_req``.
 #. The block raises ``reg_ack`` on a later edge than the one that first
-   samples ``reg_req`` high. After a read, ``reg_rdata`` holds the data while
-   ``reg_ack`` is high.
+   samples ``reg_req`` high. After a read or an ERRORS write, ``reg_rdata``
+   holds the data while ``reg_ack`` is high. After any other write it reads
+   0.
 #. You lower ``reg_req``. You must hold ``reg_req`` and the access fields
    until you see ``reg_ack`` high.
 #. The block lowers ``reg_ack``, and you may start the next access once it is
@@ -289,7 +291,8 @@ No register has a side effect on a read. A core-domain access that meets
 either reset can be performed twice, as the reset table gives. This is
 harmless for CMD, which carries its word index, so a repeated command writes
 or reads the same word. A CTRL or ERRORS read performed twice still returns
-the whole value of one of the two.
+the whole value of one of the two. An ERRORS write performed twice clears
+twice, and only the value cleared by the second is returned.
 
 Register map
 ------------
@@ -315,8 +318,8 @@ and a read of a write-only register returns 0.
      - RO
      - service
      - constant
-     - [7:0] revision (1), [15:8] ``SLICE_BITS``, [31:16] reserved. It reads
-       0x0000_1401 at ``SLICE_BITS`` = 20.
+     - [7:0] revision (2), [15:8] ``SLICE_BITS``, [31:16] reserved. It reads
+       0x0000_1402 at ``SLICE_BITS`` = 20. Release 1.0 reads 0x0000_1401.
    * - 0x0004
      - STATUS
      - RO
@@ -332,11 +335,12 @@ and a read of a write-only register returns 0.
      - [0] TABLE_VALID, [31:1] reserved
    * - 0x000C
      - ERRORS
-     - RO
+     - RW
      - core
      - 0 by ``rst_n``
      - [7:0] corrected count, [15:8] uncorrectable count, [26:16] word index
-       of the last error, [31:27] reserved
+       of the last error, [31:27] reserved. A write, whatever its data,
+       clears all three fields and returns their value before the clear.
    * - 0x0014
      - DATA0
      - RW
@@ -378,6 +382,15 @@ high.
 Both error counts saturate at 255. The word index is updated on every error,
 corrected or not, also once the counts have saturated. A read of ERRORS
 returns the counts and the index of one ``clk`` cycle.
+
+A write to ERRORS clears both counts and the word index in the core domain,
+in the ``clk`` cycle in which the crossing starts the access, and returns on
+``reg_rdata`` the counts and the index that it cleared. Reading and clearing
+are one access, so no error is lost between them. The values returned by a
+series of clears add up to every error counted, as long as no count reaches
+255 between two clears. An error counted in the same ``clk`` cycle as the
+clear is counted after it, so its count reads 1 and the index is its word.
+Release 1.0 ignores writes to ERRORS and returns 0 for them.
 
 Table commands
 --------------
@@ -459,6 +472,8 @@ only ``rsp_valid`` qualifies them.
        is aborted, including a request taken at the edge before that cycle,
        and a result not yet taken is dropped. No result is returned for them.
        TABLE_VALID and ERRORS are cleared, and the SRAM contents are kept.
+       An ERRORS write performed while the core is in reset changes nothing
+       that the reset does not.
        Core-domain register accesses wait without ``reg_ack``, except one
        that the core completed just before the reset (see below), and STATUS
        bit 0 shows the core in reset. A request offered in the first cycle
@@ -475,6 +490,12 @@ only ``rsp_valid`` qualifies them.
        DATA3 that it finds there. If the core had already taken it as a
        command, the command is performed again, on the same word with the same
        data.
+   * - ERRORS write held on ``reg_req`` through ``svc_rst_n``
+     - If the core had already performed the clear, it performs it again
+       after the reset, as every core-domain access. The second clear returns
+       what was counted since the first, and the value that the first cleared
+       is lost with its acknowledge. Read ERRORS before a clear that may meet
+       ``svc_rst_n`` if you need that value.
    * - ``reg_req`` lowered during ``svc_rst_n``
      - The access is not performed. A command that the core had already taken
        is completed in the SRAM, but a CMD 3 then leaves DATA0 to DATA3
@@ -489,15 +510,15 @@ only ``rsp_valid`` qualifies them.
        acknowledged this way can be applied again after the reset, so
        TABLE_VALID can read 1. A repeated CMD reaches the same word with the
        same data.
-   * - CTRL or ERRORS read that meets ``rst_n``
-     - The read is acknowledged exactly once. It returns either the
+   * - CTRL or ERRORS read, or ERRORS write, that meets ``rst_n``
+     - The access is acknowledged exactly once. It returns either the
        register's value before the reset or its value after the reset (0),
        with all 32 bits from the same one of the two, also when the core
-       performs the read a second time after the reset. Which of the two you
-       get depends on the ``clk`` cycle in which ``rst_n`` falls, so do not
-       read CTRL or ERRORS across a reset to learn their state. An access
-       started in the first ``svc_clk`` cycle after ``rst_n`` rises is
-       performed normally.
+       performs the access a second time after the reset. Which of the two
+       you get depends on the ``clk`` cycle in which ``rst_n`` falls, so do
+       not read or clear CTRL or ERRORS across a reset to learn their state.
+       After the reset ERRORS reads 0 either way. An access started in the
+       first ``svc_clk`` cycle after ``rst_n`` rises is performed normally.
    * - Power-on, both resets low
      - The order of release is free. DATA0 to DATA3 and the SRAMs are
        undefined, and the table must be loaded. The core side of the crossing
@@ -551,5 +572,9 @@ resource, and the outcome of each.
    * - An ERRORS read while conversions count errors
      - The read returns the register of one ``clk`` cycle, before or after
        any given error, and the order is free.
+   * - An ERRORS write and an error counted in the same ``clk`` cycle
+     - The clear goes first. The write returns the values before that
+       cycle's error, the count that the error raises reads 1 and the other
+       0, and the index is the error's word.
    * - Two errors in the words of one conversion
      - Both are counted, and the index shows one of the two words.

@@ -1,0 +1,222 @@
+# Functional ECO on the routed release database
+
+source $::env(FLOW_SCRIPTS)/legalize_prepare.tcl
+source $::env(FLOW_SCRIPTS)/slack_figures.tcl
+set started [clock seconds]
+set report [open $::env(ECO_REPORT) w]
+proc note {text} {
+  global report
+  puts "eco: $text"
+  puts $report $text
+  flush $report
+}
+
+# load the release database and time it with the release's extraction
+read_db $::env(START_ODB)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_case_analysis 0 [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+timing_setup
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc worst {side corner args} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    return "none"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+proc timing_note {label} {
+  set read_path [list -from [get_pins -hierarchical {power_table.read_register*/CLK}]]
+  note [format "%-34s setup SS %7s  hold SS %7s  hold FF %7s  read register setup SS %7s" $label \
+    [worst max slow] [worst min slow] [worst min fast] [worst max slow {*}$read_path]]
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+timing_note "release, extracted"
+
+# Remove the fill, and record where every start cell stands, so that the
+# legaliser moves only the patch's cells.
+remove_fillers
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+note "start cells without fill: [dict size $start_status]"
+
+proc legalize_new {} {
+  global start_status
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  prepare_legalization
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# edit the netlist between the start and end of an incremental global route
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+source $::env(PATCH_TCL)
+note "cells added by the patch: [llength $eco_new_insts]; routed gates removed: [llength $eco_removed_insts]"
+foreach name $eco_removed_insts {
+  note "  removed $name"
+}
+
+# Place each new cell at the mean of its drivers and loads, the new cells
+# last, and legalise them into free sites beside that point.
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $eco_new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
+          continue
+        }
+        if {[$other_inst getPlacementStatus] eq "NONE" && [lsearch -exact $placed $other_inst] < 0} {
+          continue
+        }
+        lassign [pin_point $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[lsearch -exact $placed $inst] < 0} {
+      lappend placed $inst
+    }
+  }
+}
+if {[llength $placed] != [llength $eco_new_insts]} {
+  error "eco: [expr {[llength $eco_new_insts] - [llength $placed]}] new cells found no driver or load to stand by"
+}
+legalize_new
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name] && [dict get $start_status $name] ne [$inst getPlacementStatus]} {
+    incr moved
+  }
+}
+note "new cells legalised; start cells whose status changed: $moved"
+
+# Repair on the patch only: every start cell and net is held, so repair can
+# size the new cells and buffer their nets, and never resize or move a start
+# cell, which the frozen placement forbids.
+set new_nets {}
+foreach inst $eco_new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $new_nets $net] < 0 && [$net getSigType] eq "SIGNAL"} {
+      lappend new_nets $net
+    }
+  }
+}
+set_dont_touch [get_cells *]
+set patch_cells [get_cells [lmap inst $eco_new_insts {$inst getName}]]
+unset_dont_touch $patch_cells
+set_dont_touch [get_nets *]
+set patch_net_names {}
+foreach net $new_nets {
+  if {[string match "$::env(ECO_PREFIX)_*" [$net getName]]} {
+    lappend patch_net_names [$net getName]
+  }
+}
+unset_dont_touch [get_nets $patch_net_names]
+estimate_parasitics -global_routing
+timing_note "patched, global-route parasitics"
+source $::env(FLOW_SCRIPTS)/repair_limits.tcl
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -skip_gate_cloning
+repair_timing -hold -hold_margin 15 -skip_gate_cloning
+legalize_new
+set_max_transition 320 [current_design]
+estimate_parasitics -global_routing
+timing_note "repaired, global-route parasitics"
+
+# list what repair added
+set repair_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && [lsearch -exact $eco_new_insts $inst] < 0} {
+    lappend repair_insts $inst
+  }
+}
+note "cells added by repair: [llength $repair_insts]"
+foreach inst $repair_insts {
+  note "  [$inst getName] [[$inst getMaster] getName]"
+}
+
+# Reroute every net whose pins changed: the patch's nets, the routed nets
+# that it reads or that lost a load, and the nets of removed gates.
+set reroute {}
+foreach net [concat $eco_touched_nets] {
+  if {[lsearch -exact $reroute $net] < 0} {
+    lappend reroute $net
+  }
+}
+foreach inst [concat $eco_new_insts $repair_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $reroute $net] < 0} {
+      lappend reroute $net
+    }
+  }
+}
+set destroyed 0
+set emptied 0
+foreach net $reroute {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+note "nets to reroute: [expr {[llength $reroute] - $emptied}] ($destroyed had wires); nets removed with their gates: $emptied"
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+note [format "global route ended at %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+
+# one detailed route over the changed nets
+set route_started [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -verbose 1
+note [format "detailed route took %.1f min" [expr {([clock seconds] - $route_started) / 60.0}]]
+check_placement
+global_connect
+write_db $::env(OUT_ODB)
+note [format "ECO session took %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+close $report
