@@ -334,7 +334,8 @@ eco-patch-run:
 	rm -rf $(ECO_BUILD)/proofs && \
 	$(PYTHON) eco/build_patch.py --old $(ECO_BUILD)/routed.json --new $(ECO_BUILD)/new.json \
 	  --liberty $$(echo $$libs | tr ' ' '\n' | grep -v fakeram) --prefix $(ECO) --inserted-ports 'scan_out*' \
-	  --no-load 'power_table.read_register*' 'power_table.g_bank*' \
+	  --no-load 'power_table.read_register*' 'power_table.g_bank*' --jobs 6 \
+	  --map-liberty $$(echo $$libs | tr ' ' '\n' | grep -E '_(AO|INVBUF|OA|SIMPLE)_LVT_') --dont-use $(foreach cell,$(BARRED_CELLS),'$(cell)') \
 	  --tcl $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/patch.txt --proofs $(ECO_BUILD)/proofs
 
 # the ECO session: patch, place, repair and route on the routed release database

@@ -303,9 +303,10 @@ plus 5 for each idle cycle between accesses.
      - 34
      - 213 us
 
-The measured figure is from the first release run's bench run ``workload``, which
-runs ``svc_clk`` at 5 ns and loaded 48 words between ``clk`` cycles 49 and
-5,878 of the RTL simulation, 142.8 ns a word. The bench run ``full_table``
+The measured figure is from the bench run ``workload`` of the release 1.0
+run's sign-off, which runs ``svc_clk`` at 5 ns and loaded 48 words between
+``clk`` cycles 49 and 5,878 of the RTL simulation, 142.8 ns a word. Release 1.1
+changes no cycle of a table load, and its bench run gives the same cycles. The bench run ``full_table``
 loads all 1,252 words, but with ``svc_clk`` at 2 ns, so it does not measure
 the time at 200 MHz. Its 30.0 cycles of 2 ns a word (``clk`` cycles 20 to
 63,897) agree with the same count at that clock, where the crossing adds five
@@ -336,11 +337,10 @@ pins by the insertion delay below.
    * - Mean arrival after the pin at FF
      - 166.5 ps
      - 120.4 ps
-   * - Largest distance of a port register from the mean at SS, over both
-       clocks (limit 5% of the period: 58.8 ps on ``clk``, 250 ps on
-       ``svc_clk``)
-     - 25.7 ps
-     - 25.7 ps or less
+   * - Largest distance of a port register from the mean at SS (limit 5%
+       of the period: 58.8 ps on ``clk``, 250 ps on ``svc_clk``)
+     - 25.7 ps (297 port registers)
+     - 10.8 ps (183 port registers)
    * - Clock skew at SS
      - 64.9 ps
      -

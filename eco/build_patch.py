@@ -283,7 +283,7 @@ def truth_rows(function, pins):
         for index, pin in enumerate(pins):
             values[pin] = sum(1 << row for row in range(rows) if (row >> index) & 1)
         table = eval(function_python(function), {"MASK": mask}, {"v": values})
-        TRUTH_TABLES[key] = ["".join(str((row >> index) & 1) for index in range(len(pins))) + " 1"
+        TRUTH_TABLES[key] = [("".join(str((row >> index) & 1) for index in range(len(pins))) + " 1").strip()
                              for row in range(rows) if (table >> row) & 1]
     return TRUTH_TABLES[key]
 
@@ -386,26 +386,166 @@ def abc_write(old, old_simulation, new, new_simulation, pairs, folder, label):
     return old_path, new_path, free_names, os.path.join(folder, label + ".log")
 
 
-def abc_run(old_path, new_path, free_names, log_path, seconds):
+# ABC's SAT sweeping stalls on parity trees built in another order, such
+# as the SEC-DED syndromes, whose BDDs are small. Each cone is first
+# collapsed into the BDD of its miter for a short time, and goes to cec
+# when the BDD does not finish.
+def abc_bdd(old_path, new_path, log_path, seconds):
+    miter_path = log_path[:-4] + "_miter.blif"
     try:
-        result = subprocess.run(["yosys-abc", "-c", "cec -T %d %s %s" % (seconds, old_path, new_path)],
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=seconds + 120)
+        result = subprocess.run(["yosys-abc", "-c", "miter %s %s; collapse; write_blif %s" % (old_path, new_path, miter_path)],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=seconds)
     except subprocess.TimeoutExpired:
         return "undecided"
-    lines = [line for line in result.stdout.splitlines() if not line.startswith("INPUT:") and not line.startswith("OUTPUT:")]
+    with open(log_path, "a") as stream:
+        stream.write(result.stdout)
+    if result.returncode != 0 or not os.path.exists(miter_path):
+        return "undecided"
+    with open(miter_path) as stream:
+        text = stream.read()
+    # ABC writes a constant 0 as a table with no on-set row, or with " 0"
+    table = re.search(r"^\.names\s+([^\n]*)\n((?:[^.\n][^\n]*\n)*)", text, re.M)
+    if table is None:
+        return "undecided"
+    if len(table.group(1).split()) == 1 and table.group(2).strip() in ("", "0"):
+        with open(log_path, "a") as stream:
+            stream.write("BDD of the miter is constant 0: equivalent\n")
+        return None
+    with open(log_path, "a") as stream:
+        stream.write("BDD of the miter is not constant 0: not equivalent\n")
+    return "unequal"
+
+
+def abc_run(old_path, new_path, free_names, log_path, seconds):
     with open(log_path, "w") as stream:
+        stream.write("")
+    bdd = abc_bdd(old_path, new_path, log_path, 20)
+    if bdd is None:
+        return None
+    try:
+        result = subprocess.run(["yosys-abc", "-c", "cec -T %d %s %s" % (seconds, old_path, new_path)],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=seconds + 60)
+    except subprocess.TimeoutExpired:
+        with open(log_path, "a") as stream:
+            stream.write("cec did not end within %d s\n" % (seconds + 60))
+        return bdd
+    lines = [line for line in result.stdout.splitlines() if not line.startswith("INPUT:") and not line.startswith("OUTPUT:")]
+    with open(log_path, "a") as stream:
         stream.write("\n".join(lines) + "\n")
     if result.returncode == 0 and "Networks are equivalent" in result.stdout:
         return None
-    pattern_line = re.search(r"Input pattern:\s*(.*)", result.stdout)
-    if "NOT EQUIVALENT" not in result.stdout or pattern_line is None:
-        return "undecided"
+    # the INPUT line gives the whole counterexample, the pattern line only a part
+    whole = re.search(r"^INPUT: (.*)$", result.stdout, re.M)
+    if "NOT EQUIVALENT" not in result.stdout or whole is None:
+        return bdd
     names = {name: key for key, name in free_names.items()}
     pattern = {}
-    for assignment in pattern_line.group(1).split():
-        name, value = assignment.split("=")
+    for name, value in re.findall(r"\b(f\d+) = 1'h([01])", whole.group(1)):
         pattern[names[name]] = int(value)
-    return pattern
+    essential = {}
+    part = re.search(r"Input pattern:\s*(.*)", result.stdout)
+    for assignment in (part.group(1).split() if part else []):
+        name, value = assignment.split("=")
+        essential[names[name]] = int(value)
+    if not pattern:
+        return "undecided"
+
+    # The whole counterexample, and copies that keep only the inputs that
+    # decide its output and draw the rest at random, so that one
+    # counterexample shows every register that differs under that condition.
+    return [pattern] + [essential] * 63
+
+
+# Write the patch between its cut points as BLIF: inputs are the routed
+# nets that it reads (o<bit>), outputs the changed register inputs (t<index>).
+def patch_blif(new, patch_cells, cuts, targets, path):
+    lines = [".model patch"]
+    inputs = sorted({"o%d" % old_bit for old_bit, _ in cuts.values()})
+    lines.append(".inputs " + " ".join(inputs))
+    lines.append(".outputs " + " ".join("t%d" % index for index in range(len(targets))))
+    lines += [".names const0", ".names const1\n1"]
+
+    def signal(bit):
+        if bit in ("0", "1"):
+            return "const" + bit
+        return "n%d" % bit
+
+    for new_bit, (old_bit, inverted) in sorted(cuts.items()):
+        lines.append(".names o%d n%d\n%s 1" % (old_bit, new_bit, "0" if inverted else "1"))
+    for name in patch_cells:
+        cell = new.cells[name]
+        pins = [pin for pin in sorted(cell["pins"]) if cell["directions"].get(pin) == "input"]
+        for pin, bit in cell["pins"].items():
+            if cell["directions"].get(pin) != "output":
+                continue
+            function = new.library[cell["type"]]["pins"][pin][1]
+            rows = truth_rows(function, pins)
+            lines.append(".names %s n%d%s" % (" ".join(signal(cell["pins"][pin_in]) for pin_in in pins), bit,
+                                               "".join("\n" + row for row in rows)))
+    for index, (_, _, new_bit) in enumerate(targets):
+        lines.append(".names %s t%d\n1 1" % (signal(new_bit), index))
+    lines.append(".end")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def mapped_blif(mapped, path):
+    lines = [".model patch", ".inputs " + " ".join(sorted(mapped["inputs"])),
+             ".outputs " + " ".join(sorted(mapped["outputs"])), ".names const0", ".names const1\n1"]
+    for kind, pins, library in mapped["cells"]:
+        inputs = sorted(pin for pin in pins if library["pins"][pin][0] == "input")
+        for pin, net in pins.items():
+            if library["pins"][pin][0] != "output":
+                continue
+            rows = truth_rows(library["pins"][pin][1], inputs)
+            lines.append(".names %s %s%s" % (" ".join(pins[pin_in] for pin_in in inputs), net,
+                                              "".join("\n" + row for row in rows)))
+    for output, net in sorted(mapped["assigns"].items()):
+        lines.append(".names %s %s\n1 1" % (net, output))
+    lines.append(".end")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+# Map the patch again for area with Yosys's abc on the release's LVT
+# cells: the new netlist's cones were mapped for the whole block's delay,
+# and each cut read through an inverter there can be folded into a gate.
+def remap(source, folder, liberty, dont_use, cells):
+    mapped_path = os.path.join(folder, "patch_mapped.json")
+    script = "read_blif %s; %s; techmap; opt -fast; abc %s %s; opt_clean; write_json %s" % (
+        source, "; ".join("read_liberty -lib %s" % path for path in liberty),
+        " ".join("-liberty %s" % path for path in liberty), " ".join("-dont_use %s" % cell for cell in dont_use),
+        mapped_path)
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "remap.log"), "-p", script],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        fail("the patch's remap failed (%s)" % os.path.join(folder, "remap.log"))
+    with open(mapped_path) as stream:
+        module = json.load(stream)["modules"]["patch"]
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int) and (bit not in names or not name.startswith("$")):
+                names[bit] = name
+    inputs = set(module["ports"]) - {name for name, port in module["ports"].items() if port["direction"] == "output"}
+    outputs = {name for name, port in module["ports"].items() if port["direction"] == "output"}
+    port_of = {port["bits"][0]: name for name, port in module["ports"].items() if port["direction"] == "input"}
+
+    def net(bit):
+        if bit in ("0", "1"):
+            return "const" + bit
+        if bit in port_of:
+            return port_of[bit]
+        return "m%d" % bit
+
+    mapped_cells = []
+    for name, cell in module["cells"].items():
+        kind = cell["type"].lstrip("\\")
+        if kind not in cells:
+            fail("the patch's remap left a cell %s of %s outside the library" % (name, kind))
+        mapped_cells.append((kind, {pin: net(bits[0]) for pin, bits in cell["connections"].items()}, cells[kind]))
+    assigns = {name: net(module["ports"][name]["bits"][0]) for name in outputs}
+    return {"inputs": inputs, "outputs": outputs, "cells": mapped_cells, "assigns": assigns}
 
 
 def main():
@@ -422,6 +562,8 @@ def main():
     parser.add_argument("--inserted-ports", nargs="*", default=[], help="ports that scan adds or rewires")
     parser.add_argument("--proof-seconds", type=int, default=120, help="ABC's time for each unit's proof")
     parser.add_argument("--jobs", type=int, default=6, help="ABC runs side by side")
+    parser.add_argument("--map-liberty", nargs="+", required=True, help="Liberty files that the patch is mapped to")
+    parser.add_argument("--dont-use", nargs="*", default=[], help="cells that the patch must not use")
     arguments = parser.parse_args()
 
     # read both netlists
@@ -486,6 +628,8 @@ def main():
     # until ABC proves every pair that simulation leaves equal.
     patterns = []
     settled = {}
+    banned = set()
+    cut_proved = set()
     for round_number in range(1, 41):
         old_simulation = Simulation(old, patterns)
         new_simulation = Simulation(new, patterns)
@@ -522,22 +666,24 @@ def main():
             for group, future in running.items():
                 members = jobs[group][0]
                 outcome = future.result()
-                if outcome is None or outcome == "undecided":
+                if outcome is None or outcome in ("undecided", "unequal"):
                     settled[(group, tuple(members))] = outcome
                 outcomes[group] = (members, outcome)
         for group, (members, outcome) in sorted(outcomes.items()):
             if outcome is None:
                 proved += len(members)
-            elif outcome == "undecided":
-                undecided.append("%s (%d)" % (group, len(members)))
+            elif outcome in ("undecided", "unequal"):
+                undecided.append("%s (%d%s)" % (group, len(members), ", unequal without a counterexample"
+                                                 if outcome == "unequal" else ""))
             else:
                 found.append(outcome)
         if found:
             log("round %d: ABC found %d differences that simulation missed; their patterns are added"
                 % (round_number, len(found)))
-            patterns.extend(found)
+            for outcome in found:
+                patterns.extend(outcome)
             continue
-        log("round %d: %d other register inputs and output ports proved equal (ABC cec); undecided within %d s: %s"
+        log("round %d: %d other register inputs and output ports proved equal (ABC cec or the BDD of their miter); undecided within %d s: %s"
             % (round_number, proved, arguments.proof_seconds, ", ".join(undecided) or "none"))
 
         # index the routed netlist's nets by their values
@@ -550,6 +696,7 @@ def main():
             value = new_simulation.evaluate(new_bit)
             for candidates, inverted in ((by_value.get(value, []), False),
                                          (by_value.get(old_simulation.mask ^ value, []), True)):
+                candidates = [bit for bit in candidates if (new_bit, bit, inverted) not in banned]
                 if candidates:
                     return sorted(candidates, key=rank)[0], inverted
             return None
@@ -580,14 +727,31 @@ def main():
         pairs = [(new_bit, old_bit, inverted) for new_bit, (old_bit, inverted) in sorted(cuts.items())]
         log("round %d: patch of %d cells, %d cut points (%d through an inverter)"
             % (round_number, len(patch_cells), len(cuts), sum(1 for pair in pairs if pair[2])))
-        pattern = abc_counterexample(old, old_simulation, new, new_simulation, pairs, arguments.proofs, "cuts")
-        if pattern == "undecided":
-            fail("ABC did not decide the cut points (%s)" % os.path.join(arguments.proofs, "cuts.log"))
-        if pattern is not None:
-            log("round %d: a cut point is not equal to its routed net; its pattern is added" % round_number)
-            patterns.append(pattern)
+        # prove each cut point on its own, and ban the pairs that differ
+        open_pairs = [pair for pair in pairs if pair not in cut_proved]
+        cut_files = [abc_write(old, old_simulation, new, new_simulation, [pair], arguments.proofs, "cut_%d" % index)
+                     for index, pair in enumerate(open_pairs)]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            cut_outcomes = list(pool.map(lambda files: abc_run(*files, arguments.proof_seconds), cut_files))
+        cut_proved.update(pair for pair, outcome in zip(open_pairs, cut_outcomes) if outcome is None)
+        pairs_now = pairs
+        pairs = open_pairs
+        if "undecided" in cut_outcomes:
+            fail("ABC did not decide cut point %d (%s)" % (cut_outcomes.index("undecided"),
+                 os.path.join(arguments.proofs, "cut_%d.log" % cut_outcomes.index("undecided"))))
+        unequal = [pair for pair, outcome in zip(pairs, cut_outcomes) if outcome is not None]
+        pairs = pairs_now
+        if unequal:
+            # Ban each pair, and learn its counterexample, which tells apart
+            # the other routed nets that looked equal to it.
+            log("round %d: %d cut points are not equal to their routed nets and are banned" % (round_number, len(unequal)))
+            banned.update(unequal)
+            for outcome in cut_outcomes:
+                if isinstance(outcome, list):
+                    patterns.extend(outcome)
             continue
-        log("round %d: the %d cut points are proved equal to their routed nets (ABC cec)" % (round_number, len(pairs)))
+        log("round %d: the %d cut points are proved equal to their routed nets (ABC cec or the BDD of their miter)"
+            % (round_number, len(pairs)))
         break
     else:
         fail("no proved patch after 40 rounds")
@@ -595,26 +759,43 @@ def main():
     for old_name, pin, _ in targets:
         log("  changed: %s/%s" % (old_name, pin))
 
-    # check the patch by simulation on the routed netlist's values
-    patched = {}
-    for new_bit, (old_bit, inverted) in cuts.items():
-        value = old_simulation.evaluate(old_bit)
-        patched[new_bit] = old_simulation.mask ^ value if inverted else value
+    # map the patch again and prove it equal to the new netlist's cones
+    source = os.path.join(arguments.proofs, "patch.blif")
+    patch_blif(new, patch_cells, cuts, targets, source)
+    mapped = remap(source, arguments.proofs, arguments.map_liberty, arguments.dont_use, cells)
+    mapped_path = os.path.join(arguments.proofs, "patch_mapped.blif")
+    mapped_blif(mapped, mapped_path)
+    result = subprocess.run(["yosys-abc", "-c", "cec %s %s" % (source, mapped_path)],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+    with open(os.path.join(arguments.proofs, "patch_mapped.log"), "w") as stream:
+        stream.write(result.stdout)
+    if "Networks are equivalent" not in result.stdout:
+        fail("the remapped patch is not proved equal to the new netlist's cones (%s)"
+             % os.path.join(arguments.proofs, "patch_mapped.log"))
+    log("patch remapped from %d to %d cells and proved equal to the new netlist's cones (ABC cec)"
+        % (len(patch_cells), len(mapped["cells"])))
 
-    def patched_value(bit):
-        if bit in ("0", "1"):
-            return old_simulation.mask if bit == "1" else 0
-        if bit not in patched:
-            _, name, pin = new.driver[bit]
-            cell = new.cells[name]
-            values = {pin_in: patched_value(bit_in) for pin_in, bit_in in cell["pins"].items()
-                      if cell["directions"].get(pin_in) == "input"}
-            patched[bit] = eval(function_python(cells[cell["type"]]["pins"][pin][1]),
-                                {"MASK": old_simulation.mask}, {"v": values})
-        return patched[bit]
-
-    for old_name, pin, new_bit in targets:
-        if patched_value(new_bit) != new_simulation.evaluate(new_bit):
+    # check the remapped patch by simulation on the routed netlist's values
+    values = {"o%d" % old_bit: old_simulation.evaluate(old_bit) for old_bit, _ in cuts.values()}
+    values["const0"] = 0
+    values["const1"] = old_simulation.mask
+    pending = list(mapped["cells"])
+    while pending:
+        waiting = []
+        for kind, pins, library in pending:
+            inputs = {pin: pins[pin] for pin in pins if library["pins"][pin][0] == "input"}
+            if any(net not in values for net in inputs.values()):
+                waiting.append((kind, pins, library))
+                continue
+            for pin, net in pins.items():
+                if library["pins"][pin][0] == "output":
+                    values[net] = eval(function_python(library["pins"][pin][1]), {"MASK": old_simulation.mask},
+                                       {"v": {name: values[inputs[name]] for name in inputs}})
+        if len(waiting) == len(pending):
+            fail("the remapped patch has a loop or an undriven net")
+        pending = waiting
+    for index, (old_name, pin, new_bit) in enumerate(targets):
+        if values[mapped["assigns"]["t%d" % index]] != new_simulation.evaluate(new_bit):
             fail("patched %s/%s differs from the new netlist in simulation" % (old_name, pin))
     log("patched inputs equal the new netlist's over %d patterns" % old_simulation.width)
 
@@ -653,11 +834,11 @@ def main():
         source = old.driver[bit]
         if source[0] == "port":
             return "[[$block findBTerm {%s}] getNet]" % source[1]
-        return "[[eco_inst {%s}] findITerm %s] getNet" % (escape(source[1]), source[2])
+        return "[[[eco_inst {%s}] findITerm %s] getNet]" % (escape(source[1]), source[2])
 
     # write the edits for OpenROAD
     prefix = arguments.prefix
-    net_names = {}
+    read_bits = sorted({old_bit for old_bit, _ in cuts.values()})
     lines = ["# %s patch, written by eco/build_patch.py" % prefix,
              "set block [ord::get_db_block]",
              "set db [ord::get_db]",
@@ -675,39 +856,33 @@ def main():
              "set eco_touched_nets {}",
              "",
              "# routed nets that the patch reads"]
-    for index, (new_bit, (old_bit, inverted)) in enumerate(sorted(cuts.items())):
-        lines.append("set cut(%d) [eco_net %s]" % (new_bit, old_net_tcl(old_bit)))
-        lines.append("lappend eco_touched_nets $cut(%d)" % new_bit)
-        if inverted:
-            lines.append("set net [odb::dbNet_create $block %s_net_%d]" % (prefix, new_bit))
-            lines.append("set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] %s_inverter_%d]"
-                         % (prefix, index))
-            lines.append("[$inst findITerm A] connect $cut(%d)" % new_bit)
-            lines.append("[$inst findITerm Y] connect $net")
-            lines.append("lappend eco_new_insts $inst")
-            lines.append("set cut(%d) $net" % new_bit)
-        net_names[new_bit] = "$cut(%d)" % new_bit
+    net_names = {"const0": None, "const1": None}
+    for old_bit in read_bits:
+        lines.append("set net(o%d) [eco_net %s]" % (old_bit, old_net_tcl(old_bit)))
+        lines.append("lappend eco_touched_nets $net(o%d)" % old_bit)
+        net_names["o%d" % old_bit] = "$net(o%d)" % old_bit
     lines += ["", "# patch nets and cells"]
-    for name in patch_cells:
-        cell = new.cells[name]
-        for pin, bit in cell["pins"].items():
-            if cell["directions"].get(pin) == "output" and bit not in net_names:
-                lines.append("set patch(%d) [odb::dbNet_create $block %s_net_%d]" % (bit, prefix, bit))
-                net_names[bit] = "$patch(%d)" % bit
-    for index, name in enumerate(patch_cells):
-        cell = new.cells[name]
-        lines.append("set inst [odb::dbInst_create $block [$db findMaster %s] %s_%d]" % (cell["type"], prefix, index))
+    for kind, pins, library in mapped["cells"]:
+        for pin, net in pins.items():
+            if library["pins"][pin][0] == "output" and net not in net_names:
+                lines.append("set net(%s) [odb::dbNet_create $block %s_net_%s]" % (net, prefix, net[1:]))
+                net_names[net] = "$net(%s)" % net
+    for index, (kind, pins, library) in enumerate(mapped["cells"]):
+        lines.append("set inst [odb::dbInst_create $block [$db findMaster %s] %s_%d]" % (kind, prefix, index))
         lines.append("lappend eco_new_insts $inst")
-        for pin, bit in sorted(cell["pins"].items()):
-            if bit not in net_names:
-                fail("patch cell %s has pin %s on a net outside the patch (%s)" % (name, pin, bit))
-            lines.append("[$inst findITerm %s] connect %s" % (pin, net_names[bit]))
+        for pin, net in sorted(pins.items()):
+            if net_names.get(net) is None:
+                fail("patch cell %s_%d has pin %s on %s, which the patch does not drive" % (prefix, index, pin, net))
+            lines.append("[$inst findITerm %s] connect %s" % (pin, net_names[net]))
     lines += ["", "# changed register inputs"]
-    for old_name, pin, new_bit in targets:
+    for index, (old_name, pin, _) in enumerate(targets):
+        net = mapped["assigns"]["t%d" % index]
+        if net_names.get(net) is None:
+            fail("changed input %s/%s would be tied to a constant" % (old_name, pin))
         lines.append("set iterm [[eco_inst {%s}] findITerm %s]" % (escape(old_name), pin))
         lines.append("lappend eco_touched_nets [$iterm getNet]")
         lines.append("$iterm disconnect")
-        lines.append("$iterm connect %s" % net_names[new_bit])
+        lines.append("$iterm connect %s" % net_names[net])
     lines += ["", "# gates left without loads"]
     for name in sorted(removed):
         lines.append("set inst [eco_inst {%s}]" % escape(name))
@@ -719,10 +894,8 @@ def main():
 
     # report the patch by cell kind
     kinds = defaultdict(int)
-    for name in patch_cells:
-        kinds[new.cells[name]["type"]] += 1
-    if inverted_cuts:
-        kinds["INVx1_ASAP7_75t_L"] += inverted_cuts
+    for kind, _, _ in mapped["cells"]:
+        kinds[kind] += 1
     removed_kinds = defaultdict(int)
     for name in removed:
         removed_kinds[old.cells[name]["type"]] += 1
@@ -735,7 +908,8 @@ def main():
         stream.write("changed register inputs: %d\n" % len(targets))
         for old_name, pin, _ in targets:
             stream.write("  %s/%s\n" % (old_name, pin))
-        stream.write("cells added: %d\n" % (len(patch_cells) + inverted_cuts))
+        stream.write("cells of the new netlist's cones between the cut points: %d\n" % len(patch_cells))
+        stream.write("cells added, after the remap: %d\n" % len(mapped["cells"]))
         for kind, count in sorted(kinds.items()):
             stream.write("  %-24s %d\n" % (kind, count))
         stream.write("cells removed: %d\n" % len(removed))

@@ -24,11 +24,17 @@ if {[llength $patch_pins] == 0} {
   error "check_timing: no cell of the patch ($::env(ECO_PREFIX)_*) in the database"
 }
 foreach {side check} {max setup min hold} {
-  set ends [find_timing_paths -through $patch_pins -path_delay $side -group_path_count 1]
-  if {[llength $ends] == 0} {
+  set worst ""
+  foreach end [find_timing_paths -through $patch_pins -path_delay $side -group_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     error "check_timing: no $check path through the patch"
   }
-  puts $out "patch_$check [sta::time_sta_ui [[lindex $ends 0] slack]]"
+  puts $out "patch_$check $worst"
 }
 report_checks -through $patch_pins -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
   > $::env(FIGURES).patch_setup.rpt

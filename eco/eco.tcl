@@ -1,5 +1,6 @@
 # Functional ECO on the routed release database
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_SCRIPTS)/legalize_prepare.tcl
 source $::env(FLOW_SCRIPTS)/slack_figures.tcl
 set started [clock seconds]
@@ -23,11 +24,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 proc worst {side corner args} {
-  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 {*}$args]
-  if {[llength $ends] == 0} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 {*}$args] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     return "none"
   }
-  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  return [format %.1f $worst]
 }
 proc timing_note {label} {
   set read_path [list -from [get_pins -hierarchical {power_table.read_register*/CLK}]]
@@ -43,8 +50,10 @@ timing_note "release, extracted"
 # legaliser moves only the patch's cells.
 remove_fillers
 set start_status {}
+set start_location {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_location [$inst getName] [$inst getLocation]
 }
 note "start cells without fill: [dict size $start_status]"
 
@@ -58,7 +67,6 @@ proc legalize_new {} {
       lappend locked $inst
     }
   }
-  prepare_legalization
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -86,11 +94,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      set each_net [$iterm getNet]
+      if {$each_net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      foreach other [$net getITerms] {
+      foreach other [$each_net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
           continue
@@ -119,14 +127,18 @@ if {[llength $placed] != [llength $eco_new_insts]} {
   error "eco: [expr {[llength $eco_new_insts] - [llength $placed]}] new cells found no driver or load to stand by"
 }
 legalize_new
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name] && [dict get $start_status $name] ne [$inst getPlacementStatus]} {
-    incr moved
+proc moved_start_cells {} {
+  global start_location
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_location $name] && [dict get $start_location $name] ne [$inst getLocation]} {
+      incr moved
+    }
   }
+  return $moved
 }
-note "new cells legalised; start cells whose status changed: $moved"
+note "new cells legalised; start cells moved: [moved_start_cells]"
 
 # Repair on the patch only: every start cell and net is held, so repair can
 # size the new cells and buffer their nets, and never resize or move a start
@@ -134,9 +146,9 @@ note "new cells legalised; start cells whose status changed: $moved"
 set new_nets {}
 foreach inst $eco_new_insts {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch -exact $new_nets $net] < 0 && [$net getSigType] eq "SIGNAL"} {
-      lappend new_nets $net
+    set each_net [$iterm getNet]
+    if {$each_net ne "NULL" && [lsearch -exact $new_nets $each_net] < 0 && [$each_net getSigType] eq "SIGNAL"} {
+      lappend new_nets $each_net
     }
   }
 }
@@ -145,22 +157,26 @@ set patch_cells [get_cells [lmap inst $eco_new_insts {$inst getName}]]
 unset_dont_touch $patch_cells
 set_dont_touch [get_nets *]
 set patch_net_names {}
-foreach net $new_nets {
-  if {[string match "$::env(ECO_PREFIX)_*" [$net getName]]} {
-    lappend patch_net_names [$net getName]
+foreach each_net $new_nets {
+  if {[string match "$::env(ECO_PREFIX)_*" [$each_net getName]]} {
+    lappend patch_net_names [$each_net getName]
   }
 }
 unset_dont_touch [get_nets $patch_net_names]
-estimate_parasitics -global_routing
-timing_note "patched, global-route parasitics"
+
+# A fresh session holds the guides but no global routes, so repair reads
+# placement estimates; the routed block is judged after extraction.
+estimate_parasitics -placement
+timing_note "patched, placement estimates"
 source $::env(FLOW_SCRIPTS)/repair_limits.tcl
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -skip_gate_cloning
 repair_timing -hold -hold_margin 15 -skip_gate_cloning
 legalize_new
+note "repair legalised; start cells moved: [moved_start_cells]"
 set_max_transition 320 [current_design]
-estimate_parasitics -global_routing
-timing_note "repaired, global-route parasitics"
+estimate_parasitics -placement
+timing_note "repaired, placement estimates"
 
 # list what repair added
 set repair_insts {}
@@ -177,36 +193,36 @@ foreach inst $repair_insts {
 # Reroute every net whose pins changed: the patch's nets, the routed nets
 # that it reads or that lost a load, and the nets of removed gates.
 set reroute {}
-foreach net [concat $eco_touched_nets] {
-  if {[lsearch -exact $reroute $net] < 0} {
-    lappend reroute $net
+foreach each_net [concat $eco_touched_nets] {
+  if {[lsearch -exact $reroute $each_net] < 0} {
+    lappend reroute $each_net
   }
 }
 foreach inst [concat $eco_new_insts $repair_insts] {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $reroute $net] < 0} {
-      lappend reroute $net
+    set each_net [$iterm getNet]
+    if {$each_net ne "NULL" && [$each_net getSigType] eq "SIGNAL" && [lsearch -exact $reroute $each_net] < 0} {
+      lappend reroute $each_net
     }
   }
 }
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 set destroyed 0
 set emptied 0
-foreach net $reroute {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+foreach each_net $reroute {
+  if {[llength [$each_net getITerms]] == 0 && [llength [$each_net getBTerms]] == 0} {
+    odb::dbNet_destroy $each_net
     incr emptied
     continue
   }
-  set wire [$net getWire]
+  set wire [$each_net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
 note "nets to reroute: [expr {[llength $reroute] - $emptied}] ($destroyed had wires); nets removed with their gates: $emptied"
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 note [format "global route ended at %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 
