@@ -20,7 +20,7 @@ SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
 ECO_TARGETS := eco-src eco-synth eco-patch eco-patch-run eco-route eco-route-run eco-timing eco-timing-run \
-	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-bench eco-signoff-run eco-own-checks
+	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-picture eco-bench eco-signoff-run eco-own-checks
 .PHONY: $(ECO_TARGETS) clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
@@ -398,6 +398,15 @@ eco-finish-run:
 eco-views: eco-finish
 	$(MAKE) --no-print-directory views-write VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views \
 	  VIEW_CHECKS=$(ECO_BUILD)/checks/views
+
+# routed picture of the patched block with the ECO's cells marked
+eco-picture:
+	mkdir -p $(ECO_BUILD)/picture
+	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(ECO_BUILD)/picture/boxes.txt openroad -exit -no_splash flow/scripts/layout_boxes.tcl
+	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(ECO_BUILD)/picture/boxes.txt ECO_PREFIX=$(ECO) \
+	REPAIR_CELLS="$$(sed -n '/^cells added by repair/,/^nets to reroute/s/^  \([^ ]*\) .*/\1/p' $(ECO_BUILD)/session.txt)" \
+	  openroad -exit -no_splash eco/patch_boxes.tcl
+	BOXES=$(ECO_BUILD)/picture/boxes.txt PNG=doc/talsi_rcu_$(ECO)_routed.png klayout -zz -r flow/scripts/layout_picture.py
 
 # the patched copy's bench, and the ECO's whole sign-off with its own checks
 eco-bench: eco-src

@@ -140,6 +140,52 @@ proc moved_start_cells {} {
 }
 note "new cells legalised; start cells moved: [moved_start_cells]"
 
+# Buffer each routed net that the patch reads where the patch's pins lie far
+# from its driver. In the first ECO run the core reset's synchroniser drove
+# patch cells 70 um away and its pins read 378 ps at SS, against 320 ps.
+set buffered 0
+foreach name [lsort [array names net o*]] {
+  set driver NULL
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net($name) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[lsearch -exact $eco_new_insts [$iterm getInst]] >= 0} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [pin_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "NULL" || [llength $pins] == 0} {
+    continue
+  }
+  lassign [pin_point $driver] driver_x driver_y
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 40.0} {
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net($name) getName]] -load_pins [get_pins $pins] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $::env(ECO_PREFIX)_buffer_$buffered -net_name $::env(ECO_PREFIX)_buffer_net_$buffered
+    # insert_buffer names a buffer for a single load its own way, so find it
+    foreach inst [$block getInsts] {
+      if {![dict exists $start_status [$inst getName]] && [lsearch -exact $eco_new_insts $inst] < 0} {
+        lappend eco_new_insts $inst
+        note [format "  buffer %s for %d patch pins %.0f um from the driver of %s" [$inst getName] [llength $pins] \
+          $distance [$net($name) getName]]
+      }
+    }
+    lappend eco_touched_nets $net($name)
+    incr buffered
+  }
+}
+note "routed nets buffered for the patch: $buffered"
+legalize_new
+
 # Repair on the patch only: every start cell and net is held, so repair can
 # size the new cells and buffer their nets, and never resize or move a start
 # cell, which the frozen placement forbids.
@@ -164,17 +210,20 @@ foreach each_net $new_nets {
 }
 unset_dont_touch [get_nets $patch_net_names]
 
+
 # A fresh session holds the guides but no global routes, so repair reads
 # placement estimates; the routed block is judged after extraction.
 estimate_parasitics -placement
 timing_note "patched, placement estimates"
+# Repair slew 20% inside the sign-off's 320 ps, not the flow's 240 ps, so
+# that only nets that the patch made slow take buffers.
 source $::env(FLOW_SCRIPTS)/repair_limits.tcl
+set_max_transition 320 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -skip_gate_cloning
 repair_timing -hold -hold_margin 15 -skip_gate_cloning
 legalize_new
 note "repair legalised; start cells moved: [moved_start_cells]"
-set_max_transition 320 [current_design]
 estimate_parasitics -placement
 timing_note "repaired, placement estimates"
 
@@ -228,8 +277,7 @@ note [format "global route ended at %.1f min" [expr {([clock seconds] - $started
 
 # one detailed route over the changed nets
 set route_started [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -save_guide_updates -verbose 1
 note [format "detailed route took %.1f min" [expr {([clock seconds] - $route_started) / 60.0}]]
 check_placement
 global_connect
