@@ -271,3 +271,76 @@ been run.
        before ``reg_req`` to 24 after, at eight phases of ``svc_clk``, low
        for 4 and for 16 cycles, around a CTRL and an ERRORS read (928 reads)
      - passed (reset_read on the RTL); it failed with 2 errors before the fix
+
+Release 1.1 change
+==================
+
+The release 1.1 change (ERRORS cleared by a write, revision 2) was reviewed
+on the plan, the interface document, the table, register-port and crossing
+RTL, the release's sign-off configuration and its run records. Rows E1 to E5
+are the faults found. The bench runs named here are those of the patched
+testbench (``eco/eco1/tb.patch``), on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 28 19 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Reading ERRORS and then clearing it loses the errors counted between
+       the two accesses, 20 to 47 ``clk`` cycles apart. With a stuck bit in
+       a word that every conversion reads, one error comes about every 33
+       cycles.
+     - serious
+     - A write to ERRORS returns on ``reg_rdata`` the counts and index that it
+       cleared, from the crossing's response, with no flop added.
+     - errors_clear, whose stream phase runs about 80 clears while 160
+       conversions count two errors each and checks that the returned counts
+       and a final read add up to the errors injected
+     - passed (errors_clear on the patched RTL and in the ECO's sign-off bench, 16 of 16); its checks fail on the release RTL
+   * - E2
+     - A clear held on ``reg_req`` through ``svc_rst_n`` is performed twice,
+       because every core-domain access that the core has taken is performed
+       again after the reset.
+     - serious
+     - The plan and the interface document state the outcome: the second
+       clear returns what was counted since the first, and the first's value
+       is lost with its acknowledge. Preventing it needs a flop.
+     - svc_reset, with an ERRORS write held through the reset in six trials,
+       checking both returned values
+     - passed (svc_reset on the patched RTL); it fails on the release RTL
+   * - E3
+     - Cells that repair inserts after the detailed route stay unrouted, and
+       the ECO's route can move neighbouring wires, so a path outside the
+       changed nets can lose its margin unnoticed.
+     - serious
+     - Edits and repair go between the start and the end of one incremental
+       global route, followed by one detailed route. The whole block is then
+       extracted and timed in both modes at SS, TT and FF, with another round
+       if any path fails.
+     - the ECO run (``make eco-timing``), and the whole sign-off of
+       ``signoff/talsi_rcu_eco1.toml``
+     - passed for the timing in both ECO rounds (no failing path at any corner or mode); see the run record for the sign-off
+   * - E4
+     - Copying the counts' whole fan-in cones duplicates the SEC-DED decoder
+       (about 500 XOR gates) and loads the SRAM read register on the second
+       tight path.
+     - moderate
+     - The cones are cut at routed nets proved equal, and the SRAM macros and
+       the read register are barred as cut points.
+     - the ECO run's patch report, cell count and read-path slack
+     - passed: 141 patch cells with 158 proved cut points, the decoder's outputs among them, none on the SRAMs or the read register
+   * - E5
+     - Resizing a start cell breaks the frozen placement: a larger cell
+       overlaps a locked neighbour or is moved by legalisation.
+     - moderate
+     - Repair may size only new cells, insert buffers, or swap a start cell's
+       threshold voltage in place. Every start cell is locked around each
+       legalisation.
+     - the ``[frozen]`` placement item of the ECO's sign-off run
+     - passed: frozen placement, 0 start cells moved or resized, the 59 removed gates listed

@@ -15,17 +15,26 @@ each other, and a reset for each.
 What you see at the ports and registers is specified in the Talsi-RCU
 interface document, and the function in the Talsi-RCU block plan.
 
-The block is signed off: the release 1.0 run (run record "Release 1.0
-run") built it from a clean checkout of commit 492e1e8, whose RTL is the RTL
-frozen at commit e05f7a2, through GDS, the views and the whole sign-off, which
-gave SIGNOFF PASS. Unless another run is named, every figure here comes from
-that run. What stays open is listed at the end.
+Two releases exist. Release 1.0 (commit 492e1e8) was built by the release 1.0
+run (run record "Release 1.0 run") from a clean checkout through GDS, the views
+and the whole sign-off, which gave SIGNOFF PASS. Release 1.1 is release 1.0
+with one functional change, a write to ERRORS that clears the error counts and
+returns what it cleared, and ID revision 2 (0x0000_1402). It was made as an
+ECO on the routed release 1.0 block, which keeps its placement, clock tree,
+pins and nearly all of its wires (run record "Release 1.1 ECO run"). The
+pins, clocks, port budgets, supply, routing layers and scan chains below are
+the same in both releases, and unless another run is named every figure here
+comes from the release 1.0 run. What stays open is listed at the end.
 
 Views
 =====
 
-``make views`` writes the hand-off views of the routed block into
-``build/views``. Instantiate the block as ``talsi_rcu`` from the LEF abstract.
+``make views`` writes the hand-off views of the release 1.0 block into
+``build/views``, and ``make eco-views`` those of the release 1.1 block into
+``build/eco1/views``, with the same file names and the same view checks. Use
+the release 1.1 views for a new integration: its netlist, Liberty models and
+SPEF differ from release 1.0 by the ECO's cells, and its LEF and pins are the
+same. Instantiate the block as ``talsi_rcu`` from the LEF abstract.
 The pin edges in this document are those of orientation R0.
 
 .. list-table::
@@ -311,6 +320,22 @@ loads all 1,252 words, but with ``svc_clk`` at 2 ns, so it does not measure
 the time at 200 MHz. Its 30.0 cycles of 2 ns a word (``clk`` cycles 20 to
 63,897) agree with the same count at that clock, where the crossing adds five
 cycles. The final write to CTRL adds under 50 ns.
+
+Table error counts
+==================
+
+ERRORS counts the corrected and the uncorrectable table words that
+conversions read, up to 255 each, with the index of the last word in error.
+In release 1.1 a write to ERRORS, whatever its data, clears the counts and the
+index and returns on ``reg_rdata`` the value that it cleared, so you can sample
+error rates over intervals while conversions run, without losing an error
+between a read and a clear and without ``rst_n``, which also clears
+TABLE_VALID. An error counted in the clear's own ``clk`` cycle is kept for the
+next interval. A clear that meets ``svc_rst_n`` is performed again after the
+reset, and the value that the first clear returned is lost, as the interface
+document gives. Read ID to tell the releases apart: 0x0000_1401 is release
+1.0, which ignores a write to ERRORS and returns 0 for it, and 0x0000_1402 is
+release 1.1.
 
 Port timing
 ===========

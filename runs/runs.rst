@@ -177,3 +177,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - 0
      - 9,729 (cells)
      - 2026-12-22-release-1.0-run
+   * - release 1.1 ECO run, second round
+     - this record's commit (ECO of 492e1e8)
+     - ECO to GDS and views; sign-off without equiv, bench, coverage and mutants: all passed; equiv undecided
+     - +10.5 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0 (incremental)
+     - 0
+     - 146 cells added, 59 removed
+     - 2026-12-23-release-1.1-eco-run

@@ -9,9 +9,75 @@ SEC-DED check bits sits in five 256x128 SRAMs that the service processor loads
 through a register port. The block `talsi_rcu` is hardened flat in ASAP7 with
 OpenROAD-flow-scripts at 850 MHz.
 
-![Routed talsi_rcu: SRAMs in the north corners, the multiplier region in the middle, request and result pins on the south edge](doc/talsi_rcu_routed.png)
+![Routed talsi_rcu release 1.1: SRAMs in the north corners, the multiplier region in the middle, the ECO's 146 cells in magenta](doc/talsi_rcu_eco1_routed.png)
 
-The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed database of the release 1.0 run: grey SRAMs, orange multiplier cells in their region, dark blue scan flops, yellow M9 supply straps, pins in green.
+The picture is drawn by `make eco-picture` from the routed database of the release 1.1 ECO: grey SRAMs, orange multiplier cells in their region, dark blue scan flops, yellow M9 supply straps, pins in green, and the ECO's cells, enlarged, in magenta beside the register port and the table's error registers. `make picture PICTURE_STAGE=6_final` draws release 1.0 (`doc/talsi_rcu_routed.png`).
+
+## Release 1.1
+
+Release 1.1 adds one functional change to release 1.0: a write to ERRORS
+clears both error counts and the word index and returns on `reg_rdata` the
+value that it cleared, and ID reads 0x0000_1402 (revision 2). It is built as
+an ECO on the routed release 1.0 database, which keeps its placement, clock
+tree, pins and nearly all of its wires: `rtl/` and the flow stay as released,
+the RTL and testbench changes are patches in `eco/eco1/` that `make` applies
+to a copy in `build/eco1/src`, and `signoff/talsi_rcu_eco1.toml` signs the
+result off with the same locked limits, a `[frozen]` table against the release
+database and the ECO's own goals (no start cell moved, at most 150 cells
+added). Record: `runs/2026-12-23-release-1.1-eco-run.rst`.
+
+**Release 1.1 is not signed off yet.** On the routed release database the ECO
+added 146 cells (141 patch cells and five buffers on routed nets that the
+patch reads far from their drivers) and removed 59 gates, moved and resized
+no start cell, and rerouted the changed nets in one detailed route of 31
+minutes (the release flow took 72 minutes). Extracted and timed in both modes
+at SS, TT and FF, setup at SS is +10.5 ps (release 1.0: +10.7) and hold at FF
++7.3 ps (+7.2). The ECO configuration's sign-off was run in two parts on that
+database: every check but four passed (lock, design, size, structure,
+crossings, frozen with the 59 removed gates listed, placement, macros, grid,
+routing, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, SDC, constrained, exceptions, gate-level simulation, rtl, and the
+ECO's goals, 146 cells added against at most 150 and 0 cells moved), and the
+own checks passed 4 of 4 (SLVT share 0.58%, scan flush through all eight
+chains, four-state reset on the final netlist, clock report). The bench (16 of
+16), coverage (99.4% of lines, 99.2% of branches) and mutants (29 of 30 and
+20 of 20) passed on the patched copy in the first round's whole sign-off run,
+whose RTL and bench the second round did not change. Open:
+
+- `equiv` had not ended when this landed. Its ABC run (`&fraig -x`, `&sat`)
+  had worked for over an hour on the miter of the error registers, whose
+  routed SEC-DED decoder and the resynthesized one are parity trees built in
+  different orders. Collapsed into BDDs, the miter that it wrote has all 5,083
+  outputs constant 0 (2.8 minutes), and the patch builder's own proofs (every
+  unchanged register input, each cut point and the remapped patch) stand in;
+  `signoff/pending` lists the item.
+- One `make signoff` from a clean checkout, which builds and signs off both
+  releases in one go, and the `--release` run of the ECO configuration have
+  not been run.
+
+| target (Talsi-RCU block implementation specification) | release 1.1 measured | run | commit |
+|---|---|---|---|
+| every result bit exact against the reference model | bench 16 of 16 on the patched copy (12 runs, `errors_clear` among them); gatesim 24 of 24 | ECO round 1 (bench), round 2 (gatesim) | f254bd1 |
+| ERRORS clear and ID 0x0000_1402 | `errors_clear` and `svc_reset` pass, and fail on the release RTL | ECO round 1 | f254bd1 |
+| coverage and mutants at the release's figures | 99.4% of lines, 99.2% of branches; 29 of 30 and 20 of 20 | ECO round 1 | f254bd1 |
+| 850 MHz at SS | setup +10.5 ps (func) | ECO round 2 | f254bd1 |
+| hold at SS and FF, both modes | +30.6 ps at SS, +7.3 ps at FF | ECO round 2 | f254bd1 |
+| frozen placement, clock tree, pins and outline; no start cell moved; at most 150 cells added | frozen 7 of 7 (59 removed gates listed); 0 moved, 146 added | ECO round 2 | f254bd1 |
+| clock-pin slew at most 60 ps at TT | 53.8 ps; clock skew 64.9 ps; port skew 26.0 ps | ECO round 2 | f254bd1 |
+| static IR drop within 3% per rail | 0.99% (6.92 mV) at 29.9 mW, an estimate on the SRAMs' views | ECO round 2 | f254bd1 |
+| DRC, LVS, slew, capacitance, fanout | 0 DRC markers, LVS passes, electrical 13 of 13 | ECO round 2 | f254bd1 |
+| SLVT on at most 32% of instances | 0.58% (440 of 76,441) | `make eco-own-checks` after round 2 | f254bd1 |
+| scan chains flush, no control output unknown after reset | 8 of 8 chains, 8 of 8 reset checks on the final netlist | `make eco-own-checks` after round 2 | f254bd1 |
+| netlist against RTL | rtl passes; equiv open (see above) | ECO rounds 1 and 2 | f254bd1 |
+
+The ECO rounds are those of `runs/2026-12-23-release-1.1-eco-run.rst`; both
+ran from the working tree that commit f254bd1 holds (the second round with the
+read-net buffers of that commit, the first without them).
+
+To rebuild release 1.0 alone, run `make finish` and `make views` (or check out
+commit 492e1e8): the release's stages read only `rtl/`, `flow/` and
+`constraints/`, which the ECO does not touch. `make eco-views` builds release
+1.1 on top of that database, and `make signoff` signs off both.
 
 ## Release 1.0
 
@@ -28,9 +94,10 @@ signoff/talsi_rcu.toml --release`) on the same database also gave
 
 What stays open is outside the sign-off: the SRAM has only a typical
 timing and power view, so paths through the SRAMs, power and IR drop are
-estimates; no top level has yet been built against the block's views; the
-post-route ECO can swap threshold voltage only, so a miss after routing that
-needs a new cell must go back to the flow.
+estimates; no top level has yet been built against the block's views. The
+release flow's own post-route ECO swaps threshold voltage only; the release
+1.1 ECO stage (`eco/eco.tcl`) can add, size and buffer cells on the routed
+database.
 
 ## Targets and results
 
@@ -62,9 +129,12 @@ another run is named; timing is with extracted parasitics.
 | no control output unknown after reset | 10 of 10 on the RTL, 8 of 8 on the final netlist (`make reset-x`, `make reset-x-netlist`) | release 1.0 | 492e1e8 |
 | power | 29.9 mW on the bench's workload at TT, 24.6 mW of it the SRAMs (an estimate) | release 1.0 | 492e1e8 |
 
-Closed: every check of the sign-off. The runs that closed the last misses
-are in `runs/` (third and fourth release runs, then release 1.0); the runs
-table is `runs/runs.rst`.
+Closed for release 1.0: every check of the sign-off. The runs that closed the
+last misses are in `runs/` (third and fourth release runs, then release 1.0);
+the runs table is `runs/runs.rst`. Open for release 1.1: equiv (undecided,
+listed in `signoff/pending` with a `tool:` reason), one `make signoff` of both
+releases from a clean checkout, and the `--release` run of
+`signoff/talsi_rcu_eco1.toml`.
 
 ## Using it
 
@@ -75,8 +145,13 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the flow through placement with the floorplan and scan check and the early sign-off run, side by side with the model checks, bench, mutants and coverage, each on pinned threads with its log in `build/ci/` |
-| `make signoff` | rebuilds everything to GDS, writes the hand-off views, runs the whole `signoff run signoff/talsi_rcu.toml` and then the own checks on the final database (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds release 1.0 and release 1.1 to GDS with their views, runs the whole `signoff run` of `signoff/talsi_rcu.toml` and of `signoff/talsi_rcu_eco1.toml`, and the own checks on each final database (`RECORD=1` renews `runs/signoff.csv`) |
 | `make views` | GDS, LEF abstract, Liberty at SS and at FF (each from its own session), final netlist, SPEF and SDC in `build/views/` |
+| `make eco-src`, `make eco-synth` | the release 1.1 copy with the patches of `eco/eco1/` applied, and its synthesis with the release's settings |
+| `make eco-patch` | builds the ECO patch from the new netlist's cones, cut at routed nets proved equal (`build/eco1/patch.txt` lists it) |
+| `make eco-route`, `make eco-timing` | the ECO session on the routed release database, then extraction and timing of both modes at SS, TT and FF |
+| `make eco-views`, `make eco-picture` | fill, final report, GDS and hand-off views of release 1.1 in `build/eco1/views/`; its routed picture with the ECO's cells marked |
+| `make eco-bench` | `signoff run` of the lock, design and bench checks on the release 1.1 copy |
 | `make place`, `cts`, `grt`, `route`, `fill`, `finish` | the flow up to that stage; `fill` runs the post-route timing ECO ahead of the fill cells |
 | `make model` | the reference model's own checks |
 | `make cases` | regenerates the table image and the bench's case files from the model |
