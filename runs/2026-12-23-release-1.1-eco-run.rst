@@ -200,11 +200,17 @@ router moved to make room.
 Not run or open
 ---------------
 
-- equiv: undecided. In the first round's whole run its ABC call
-  (``&fraig -x -C 50000; &sat -a -z -C 50000``) ran from 03:38 and started
-  again at 04:19, and had not ended at 04:45. The miter that it had written
-  was collapsed into BDDs with ABC (``collapse``): all 5,083 outputs are
-  constant 0. ``signoff/pending`` lists the item with a ``tool:`` reason.
+- equiv fails. The first round's whole run ended at 05:01, after this
+  record's first version: 18 of 5,065 registers differ or are unmatched
+  (``last_error_word[10]`` and ``cross_response[15]`` differ,
+  ``cross_response[0]`` to ``[14]`` and ``uncorrectable_count[7]`` are
+  unmatched) and 40 SRAM data inputs are undecided. The changed registers
+  carry other Yosys type suffixes in the resynthesized netlist
+  (``last_error_word[10]$_DFF_P_``, ``uncorrectable_count[7]$_SDFFE_PP0P_``)
+  than in the routed one (``$_SDFF_PN0_``, ``$_SDFFE_PN0P_``), which is the
+  likely cause; not yet tested. Its ABC miter of the first attempt collapsed
+  into BDDs with all 5,083 outputs constant 0. The rtl check passed in both
+  rounds. ``signoff/pending`` lists the item.
 - The bench, coverage and mutants passed in the first round's run on the
   same patched RTL and testbench, and were not run again.
 - ``make signoff`` from a clean checkout (both releases in one go) and

@@ -179,7 +179,7 @@ clock tree it uses placement parasitics and ideal clocks.
      - 2026-12-22-release-1.0-run
    * - release 1.1 ECO run, second round
      - this record's commit (ECO of 492e1e8)
-     - ECO to GDS and views; sign-off without equiv, bench, coverage and mutants: all passed; equiv undecided
+     - ECO to GDS and views; sign-off without equiv, bench, coverage and mutants: all passed; equiv fails (round 1)
      - +10.5 (extracted)
      - 0
      - +7.3 (FF)

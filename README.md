@@ -44,13 +44,14 @@ chains, four-state reset on the final netlist, clock report). The bench (16 of
 20 of 20) passed on the patched copy in the first round's whole sign-off run,
 whose RTL and bench the second round did not change. Open:
 
-- `equiv` had not ended when this landed. Its ABC run (`&fraig -x`, `&sat`)
-  had worked for over an hour on the miter of the error registers, whose
-  routed SEC-DED decoder and the resynthesized one are parity trees built in
-  different orders. Collapsed into BDDs, the miter that it wrote has all 5,083
-  outputs constant 0 (2.8 minutes), and the patch builder's own proofs (every
-  unchanged register input, each cut point and the remapped patch) stand in;
-  `signoff/pending` lists the item.
+- `equiv` fails: in the first round's whole run (it ended after this
+  record was written) 18 of 5,065 registers differ or are unmatched and 40
+  SRAM data inputs are undecided. The changed registers carry other Yosys type
+  suffixes in the resynthesized netlist than in the routed one
+  (`last_error_word[10]$_DFF_P_` against `$_SDFF_PN0_`), so the check likely pairs
+  them wrongly, the likely cause (not yet tested); the `rtl` check (final netlist against the patched RTL) and the
+  patch builder's own proofs pass. `signoff/pending` lists the item; the next
+  step is to give the patched registers the release's names.
 - One `make signoff` from a clean checkout, which builds and signs off both
   releases in one go, and the `--release` run of the ECO configuration have
   not been run.
@@ -68,7 +69,7 @@ whose RTL and bench the second round did not change. Open:
 | DRC, LVS, slew, capacitance, fanout | 0 DRC markers, LVS passes, electrical 13 of 13 | ECO round 2 | f254bd1 |
 | SLVT on at most 32% of instances | 0.58% (440 of 76,441) | `make eco-own-checks` after round 2 | f254bd1 |
 | scan chains flush, no control output unknown after reset | 8 of 8 chains, 8 of 8 reset checks on the final netlist | `make eco-own-checks` after round 2 | f254bd1 |
-| netlist against RTL | rtl passes; equiv open (see above) | ECO rounds 1 and 2 | f254bd1 |
+| netlist against RTL | rtl passes; equiv fails on 18 registers (see above) | ECO rounds 1 and 2 | f254bd1 |
 
 The ECO rounds are those of `runs/2026-12-23-release-1.1-eco-run.rst`; both
 ran from the working tree that commit f254bd1 holds (the second round with the
@@ -131,8 +132,8 @@ another run is named; timing is with extracted parasitics.
 
 Closed for release 1.0: every check of the sign-off. The runs that closed the
 last misses are in `runs/` (third and fourth release runs, then release 1.0);
-the runs table is `runs/runs.rst`. Open for release 1.1: equiv (undecided,
-listed in `signoff/pending` with a `tool:` reason), one `make signoff` of both
+the runs table is `runs/runs.rst`. Open for release 1.1: equiv (fails on the
+patched registers' names, listed in `signoff/pending`), one `make signoff` of both
 releases from a clean checkout, and the `--release` run of
 `signoff/talsi_rcu_eco1.toml`.
 
