@@ -48,8 +48,8 @@ whose RTL and bench the second round did not change. Open:
   record was written) 18 of 5,065 registers differ or are unmatched and 40
   SRAM data inputs are undecided. The changed registers carry other Yosys type
   suffixes in the resynthesized netlist than in the routed one
-  (`last_error_word[10]$_DFF_P_` against `$_SDFF_PN0_`), so the check likely pairs
-  them wrongly, the likely cause (not yet tested); the `rtl` check (final netlist against the patched RTL) and the
+  (`last_error_word[10]$_DFF_P_` against `$_SDFF_PN0_`), so the check may pair
+  them wrongly (the likely cause, not yet tested); the `rtl` check (final netlist against the patched RTL) and the
   patch builder's own proofs pass. `signoff/pending` lists the item; the next
   step is to give the patched registers the release's names.
 - One `make signoff` from a clean checkout, which builds and signs off both
