@@ -19,7 +19,7 @@ BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
-ECO_TARGETS := eco-src eco-synth eco-patch eco-patch-run eco-route eco-route-run eco-timing eco-timing-run \
+ECO_TARGETS := eco-src eco-synth eco-names eco-names-run eco-patch eco-patch-run eco-route eco-route-run eco-timing eco-timing-run \
 	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-picture eco-bench eco-signoff-run eco-own-checks
 .PHONY: $(ECO_TARGETS) clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
 
@@ -323,7 +323,16 @@ endef
 ECO_LIBS = $(call flow-var,SLOW_LIB_FILES)
 ECO_PATCH_INPUTS := $(FLOW_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v eco/build_patch.py
 
-eco-patch: eco-synth finish
+# files.synth of the ECO's sign-off: the resynthesized netlist with the
+# flip-flops whose inferred type changed renamed to the routed release's names
+eco-names: eco-synth finish
+	$(call eco_step,eco-names,$(ECO_BUILD)/synth.v,$(ECO_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v eco/name_registers.py)
+
+eco-names-run:
+	$(PYTHON) eco/name_registers.py --new $(ECO_RESULTS)/1_2_yosys.v --routed $(FLOW_RESULTS)/6_final.v \
+	  --out $(ECO_BUILD)/synth.v --report $(ECO_BUILD)/names.txt
+
+eco-patch: eco-synth finish eco-names
 	$(call eco_step,eco-patch,$(ECO_BUILD)/patch.tcl,$(ECO_PATCH_INPUTS))
 
 eco-patch-run:

@@ -4,7 +4,10 @@ design = "build/eco1/src/design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/talsi_rcu/eco1/1_2_yosys.v"
+# The patched copy's netlist (1_2_yosys.v) with the 59 flip-flops whose
+# inferred type changed given the routed release's names (make eco-names,
+# eco/name_registers.py; instance names only), since registers pair by name.
+synth = "build/eco1/synth.v"
 odb = "build/flow/results/asap7/talsi_rcu/eco1/6_final.odb"
 gds = "build/flow/results/asap7/talsi_rcu/eco1/6_final.gds"
 
