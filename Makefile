@@ -20,7 +20,7 @@ SYNTH_DONT_USE := $(BARRED_CELLS) *_ASAP7_75t_SL
 PNR_DONT_USE := $(BARRED_CELLS)
 
 ECO_TARGETS := eco-src eco-synth eco-names eco-names-run eco-patch eco-patch-run eco-route eco-route-run eco-timing eco-timing-run \
-	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-picture eco-bench eco-signoff-run eco-own-checks
+	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-picture eco-bench eco-signoff-run eco-own-checks eco-equiv
 .PHONY: $(ECO_TARGETS) clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
@@ -422,7 +422,25 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$(ECO)-bench
 
 ECO_SIGNOFF_OUT := build/signoff/talsi_rcu_$(ECO)
-ECO_OWN_CHECKS := slvt-share scan-flush reset-x-netlist clock-report
+ECO_OWN_CHECKS := slvt-share scan-flush reset-x-netlist clock-report eco-equiv
+
+# Own equivalence of the ECO's final netlist with files.synth, register by
+# register, with the BDD of each unit's miter: it stands in for the compare
+# points that the sign-off's equiv check leaves undecided (signoff/pending).
+# EQUIV_FINAL names another final netlist, such as the release's, to see it fail.
+EQUIV_FINAL ?= $(ECO_RESULTS)/6_final.v
+EQUIV_OUT ?= $(ECO_BUILD)/equiv
+EQUIV_POINTS ?=
+
+eco-equiv:
+	rm -rf $(EQUIV_OUT) && mkdir -p $(EQUIV_OUT)
+	libs="$(ECO_LIBS)"; read="$$(for lib in $$libs; do echo -n "read_liberty -lib $$lib; "; done)"; \
+	yosys -q -p "$$read read_verilog $(EQUIV_FINAL); hierarchy -top talsi_rcu; write_json $(EQUIV_OUT)/final.json" && \
+	yosys -q -p "$$read read_verilog $(ECO_BUILD)/synth.v; hierarchy -top talsi_rcu; setattr -mod -unset keep_hierarchy *; \
+	  flatten; write_json $(EQUIV_OUT)/new.json" && \
+	$(PYTHON) eco/check_equiv.py --final $(EQUIV_OUT)/final.json --new $(EQUIV_OUT)/new.json \
+	  --liberty $$(echo $$libs | tr ' ' '\n' | grep -v fakeram) --inserted-ports 'scan_out*' --jobs $(SIGNOFF_CORES) \
+	  --proofs $(EQUIV_OUT)/proofs --report $(EQUIV_OUT)/report.txt $(if $(EQUIV_POINTS),--points '$(EQUIV_POINTS)')
 
 eco-signoff-run:
 	signoff run $(ECO_CONFIG) -j $(WHOLE_SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record)
