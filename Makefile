@@ -21,7 +21,7 @@ PNR_DONT_USE := $(BARRED_CELLS)
 
 ECO_TARGETS := eco-src eco-synth eco-names eco-names-run eco-patch eco-patch-run eco-route eco-route-run eco-timing eco-timing-run \
 	eco-fill eco-fill-run eco-finish eco-finish-run eco-views eco-picture eco-bench eco-signoff-run eco-own-checks eco-equiv
-.PHONY: $(ECO_TARGETS) clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
+.PHONY: $(ECO_TARGETS) recipes clock-report all model cases bench mutants coverage reset-x scan-flush reset-x-netlist synth floorplan place cts grt route fill finish views signoff signoff-run signoff-own-checks own-checks check-floorplan slvt-share multiplier-overflow early ci picture clean
 
 all: place
 
@@ -107,7 +107,7 @@ finish: fill
 # sign-off. A failed check leaves its view written and fails the target.
 VIEWS ?= build/views
 VIEW_CHECKS ?= build/checks/views
-VIEW_RESULTS ?= $(VIEW_RESULTS)
+VIEW_RESULTS ?= $(FLOW_RESULTS)
 flow-var = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
 views: finish
@@ -224,7 +224,18 @@ early:
 # What CI runs on every landing, as lanes side by side. A lane runs its steps
 # in order on the threads after its colon. A step after a failed one in the
 # same lane is not run, and counts as failed.
-CI_STEPS := synth,floorplan,place,check-floorplan,early:8 model:1 bench,eco-bench:2 mutants:3 coverage:2
+CI_STEPS := synth,floorplan,place,check-floorplan,early:8 model,recipes:1 bench,eco-bench:2 mutants:3 coverage:2
+
+# make signoff expanded without running a stage, in a copy of the tracked
+# files with a build folder of its own: make runs the lines that call make even
+# with -n, and those delete and stamp results. A recipe or variable that make
+# cannot expand fails here, ahead of a full build.
+RECIPES := build/recipes
+recipes:
+	rm -rf $(RECIPES) && mkdir -p $(RECIPES)/tree
+	git ls-files -z | xargs -0 cp --parents -t $(RECIPES)/tree
+	$(MAKE) --no-print-directory -C $(RECIPES)/tree -n signoff > $(RECIPES)/signoff.txt
+	@echo "recipes: make -n signoff expanded $$(wc -l < $(RECIPES)/signoff.txt) lines"
 
 # Each step writes build/ci/STEP.log, printed whole when the step ends so
 # that the lanes' output does not interleave. A step without a result fails.
