@@ -199,7 +199,9 @@ signoff: views eco-views
 	@release=0; ecos=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own-checks || release=1; \
 	$(MAKE) --no-print-directory -k -j 2 eco-signoff-run eco-own-checks || ecos=1; \
-	echo "signoff: release 1.0 $$([ $$release -eq 0 ] && echo passed || echo failed), $(ECO) $$([ $$ecos -eq 0 ] && echo passed || echo failed)"; \
+	verdict() { $(PYTHON) -c 'import json, sys; print("SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' $$1/report.json 2>/dev/null || echo "no verdict"; }; \
+	echo "signoff: release 1.0 $$(verdict $(SIGNOFF_OUT)), run and own checks $$([ $$release -eq 0 ] && echo ended without error || echo failed);" \
+	  "$(ECO) $$(verdict $(ECO_SIGNOFF_OUT)), run and own checks $$([ $$ecos -eq 0 ] && echo ended without error || echo failed)"; \
 	[ $$release -eq 0 ] && [ $$ecos -eq 0 ]
 
 signoff-run:

@@ -325,7 +325,7 @@ testbench (``eco/eco1/tb.patch``), on the patched RTL.
        if any path fails.
      - the ECO run (``make eco-timing``), and the whole sign-off of
        ``signoff/talsi_rcu_eco1.toml``
-     - passed for the timing in both ECO rounds (no failing path at any corner or mode); see the run record for the sign-off
+     - passed: no failing path at any corner or mode in either ECO round, and slack 36 of 36 in the ECO configuration's sign-off of the clean ``make signoff`` (run record "Release 1.1 sign-off runs"); that sign-off is open only on equiv
    * - E4
      - Copying the counts' whole fan-in cones duplicates the SEC-DED decoder
        (about 500 XOR gates) and loads the SRAM read register on the second

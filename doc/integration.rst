@@ -560,6 +560,14 @@ the resets, slew on long nets, port buffers, clock-pin slew, M6 width markers
 in the supply grid, the RTL check) were closed at their causes; the run
 records in ``runs/`` give each fix.
 
+Release 1.1 is not signed off. Its sign-off (run record "Release 1.1 sign-off
+runs") passed every check but equiv, whose SAT engine leaves 276 register next
+states and 40 SRAM data inputs of SEC-DED parity cones undecided, with none
+found different; the project's own equivalence check (``make eco-equiv``)
+proves every register input, output port and SRAM input of the final netlist
+equal to the resynthesized netlist. The item is open in the sign-off's
+pending list. Its views passed their checks (0 failed).
+
 Not available from the release 1.0 run: TT views, a Liberty model of the shift
 mode, a dynamic IR-drop analysis, and any trial of the block in a top level
 (supply connection, pin access, LVS with the abstract).

@@ -218,3 +218,6 @@ Not run or open
 - The views of the second round were written by ``make eco-views``
   (0 view checks failed).
 
+
+The equiv item, the clean ``make signoff`` and the ``--release`` run were
+taken up afterwards: run record "Release 1.1 sign-off runs".

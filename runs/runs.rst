@@ -187,3 +187,23 @@ clock tree it uses placement parasitics and ideal clocks.
      - 0
      - 146 cells added, 59 removed
      - 2026-12-23-release-1.1-eco-run
+   * - release 1.1 equiv with the routed register names
+     - d7dd9a3
+     - sign-off's equiv only: registers all paired, none differs; 276 register next states and 40 SRAM inputs undecided (tool:)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-23-release-1.1-signoff-runs
+   * - clean make signoff, both releases
+     - d7dd9a3, then 233052e
+     - release 1.0 SIGNOFF PASS; release 1.1 SIGNOFF OPEN (equiv, tool:); own checks 7 of 7 and 5 of 5
+     - +10.7 and +10.5 (extracted)
+     - 0
+     - +7.2 and +7.3 (FF)
+     - 0 (1.1: incremental)
+     - 0
+     - 9,729 and 9,736 (cells)
+     - 2026-12-23-release-1.1-signoff-runs

@@ -19,3 +19,23 @@ talsi_rcu,setup_slack_ns,0.010705
 talsi_rcu,synth_cells,73112
 talsi_rcu,timed_endpoints,22104
 talsi_rcu,wire_length_um,555683
+talsi_rcu_eco1,bench_conversions_per_us,25.65
+talsi_rcu_eco1,bench_cycles,6631
+talsi_rcu_eco1,bench_cycles_per_conversion,33.16
+talsi_rcu_eco1,bench_latency_cycles,39
+talsi_rcu_eco1,bench_recheck_latency_cycles,73
+talsi_rcu_eco1,bench_workload_end_ns,14798.2
+talsi_rcu_eco1,bench_workload_start_ns,6996.6
+talsi_rcu_eco1,cell_area_um2,9736.14
+talsi_rcu_eco1,core_area_um2,34583.9
+talsi_rcu_eco1,die_area_um2,36255.9
+talsi_rcu_eco1,excepted_endpoints,786
+talsi_rcu_eco1,exceptions,13
+talsi_rcu_eco1,hold_slack_ns,0.007252
+talsi_rcu_eco1,max_delays_ns,11.176
+talsi_rcu_eco1,period_ns,1.176
+talsi_rcu_eco1,power_mw,29.8777
+talsi_rcu_eco1,setup_slack_ns,0.010468
+talsi_rcu_eco1,synth_cells,73836
+talsi_rcu_eco1,timed_endpoints,22104
+talsi_rcu_eco1,wire_length_um,558289

@@ -26,54 +26,55 @@ result off with the same locked limits, a `[frozen]` table against the release
 database and the ECO's own goals (no start cell moved, at most 150 cells
 added). Record: `runs/2026-12-23-release-1.1-eco-run.rst`.
 
-**Release 1.1 is not signed off yet.** On the routed release database the ECO
-added 146 cells (141 patch cells and five buffers on routed nets that the
-patch reads far from their drivers) and removed 59 gates, moved and resized
-no start cell, and rerouted the changed nets in one detailed route of 31
-minutes (the release flow took 72 minutes). Extracted and timed in both modes
-at SS, TT and FF, setup at SS is +10.5 ps (release 1.0: +10.7) and hold at FF
-+7.3 ps (+7.2). The ECO configuration's sign-off was run in two parts on that
-database: every check but four passed (lock, design, size, structure,
-crossings, frozen with the 59 removed gates listed, placement, macros, grid,
-routing, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
-electrical, SDC, constrained, exceptions, gate-level simulation, rtl, and the
-ECO's goals, 146 cells added against at most 150 and 0 cells moved), and the
-own checks passed 4 of 4 (SLVT share 0.58%, scan flush through all eight
-chains, four-state reset on the final netlist, clock report). The bench (16 of
-16), coverage (99.4% of lines, 99.2% of branches) and mutants (29 of 30 and
-20 of 20) passed on the patched copy in the first round's whole sign-off run,
-whose RTL and bench the second round did not change. Open:
+**Release 1.1 is not signed off.** One check stays open, with a `tool:`
+reason in `signoff/pending`: the sign-off's `equiv` leaves 276 register next
+states and 40 SRAM data inputs undecided. Every register pairs by name and
+none differs; clocks, resets, ports and outputs are proved; the undecided
+points are all SEC-DED parity cones, whose XOR trees the synthesis of the
+patched copy built in another order than the release's netlist, and its SAT
+engine does not decide them (20 SRAM inputs still undecided with four times
+the time). `make eco-equiv` (`eco/check_equiv.py`), the project's own check,
+stands in: it proves all 5,979 register inputs, output ports and SRAM inputs
+of the final netlist equal to `files.synth` with the BDD of each unit's miter
+or ABC cec (run record `runs/2026-12-23-release-1.1-signoff-runs.rst`).
+The first sign-off run's 18 unmatched or differing registers were the
+patched registers' Yosys type suffixes; `make eco-names` gives them the
+routed release's names in `files.synth` (instance names only).
 
-- `equiv` fails: in the first round's whole run (it ended after this
-  record was written) 18 of 5,065 registers differ or are unmatched and 40
-  SRAM data inputs are undecided. The changed registers carry other Yosys type
-  suffixes in the resynthesized netlist than in the routed one
-  (`last_error_word[10]$_DFF_P_` against `$_SDFF_PN0_`), so the check may pair
-  them wrongly (the likely cause, not yet tested); the `rtl` check (final netlist against the patched RTL) and the
-  patch builder's own proofs pass. `signoff/pending` lists the item; the next
-  step is to give the patched registers the release's names.
-- One `make signoff` from a clean checkout, which builds and signs off both
-  releases in one go, and the `--release` run of the ECO configuration have
-  not been run.
+On the routed release database the ECO added 146 cells (141 patch cells and
+five buffers on routed nets that the patch reads far from their drivers) and
+removed 59 gates, moved and resized no start cell, and rerouted the changed
+nets in one detailed route of 28 to 31 minutes (the release flow took 72
+minutes). One `make signoff NUM_CORES=8 RECORD=1` from a clean clone built
+both releases and gave **SIGNOFF PASS** for release 1.0 (27 checks, own checks
+7 of 7) and SIGNOFF OPEN for release 1.1 (27 checks passed, equiv open; own
+checks 5 of 5, `eco-equiv` among them). That clone started at commit d7dd9a3,
+whose `make views` stopped on a Makefile mistake after the release flow;
+it pulled the fix, 233052e, and ran `make signoff` again, which kept the
+release stages (inputs unchanged) and ran the rest. `signoff run
+signoff/talsi_rcu_eco1.toml --release` on the same database, before the
+configuration had rows in `runs/signoff.csv`, passed 28 checks and failed
+equiv and record. Setup at SS is +10.5 ps (release 1.0: +10.7) and hold at
+FF +7.3 ps (+7.2).
 
 | target (Talsi-RCU block implementation specification) | release 1.1 measured | run | commit |
 |---|---|---|---|
-| every result bit exact against the reference model | bench 16 of 16 on the patched copy (12 runs, `errors_clear` among them); gatesim 24 of 24 | ECO round 1 (bench), round 2 (gatesim) | f254bd1 |
-| ERRORS clear and ID 0x0000_1402 | `errors_clear` and `svc_reset` pass, and fail on the release RTL | ECO round 1 | f254bd1 |
-| coverage and mutants at the release's figures | 99.4% of lines, 99.2% of branches; 29 of 30 and 20 of 20 | ECO round 1 | f254bd1 |
-| 850 MHz at SS | setup +10.5 ps (func) | ECO round 2 | f254bd1 |
-| hold at SS and FF, both modes | +30.6 ps at SS, +7.3 ps at FF | ECO round 2 | f254bd1 |
-| frozen placement, clock tree, pins and outline; no start cell moved; at most 150 cells added | frozen 7 of 7 (59 removed gates listed); 0 moved, 146 added | ECO round 2 | f254bd1 |
-| clock-pin slew at most 60 ps at TT | 53.8 ps; clock skew 64.9 ps; port skew 26.0 ps | ECO round 2 | f254bd1 |
-| static IR drop within 3% per rail | 0.99% (6.92 mV) at 29.9 mW, an estimate on the SRAMs' views | ECO round 2 | f254bd1 |
-| DRC, LVS, slew, capacitance, fanout | 0 DRC markers, LVS passes, electrical 13 of 13 | ECO round 2 | f254bd1 |
-| SLVT on at most 32% of instances | 0.58% (440 of 76,441) | `make eco-own-checks` after round 2 | f254bd1 |
-| scan chains flush, no control output unknown after reset | 8 of 8 chains, 8 of 8 reset checks on the final netlist | `make eco-own-checks` after round 2 | f254bd1 |
-| netlist against RTL | rtl passes; equiv fails on 18 registers (see above) | ECO rounds 1 and 2 | f254bd1 |
+| every result bit exact against the reference model | bench 16 of 16 on the patched copy (12 runs, `errors_clear` among them); gatesim 24 of 24 | clean `make signoff` | 233052e |
+| ERRORS clear and ID 0x0000_1402 | `errors_clear` and `svc_reset` pass, and fail on the release RTL | ECO run, round 1 | f254bd1 |
+| coverage and mutants at the release's figures | 99.4% of lines, 99.2% of branches; 29 of 30 and 20 of 20 | clean `make signoff` | 233052e |
+| 850 MHz at SS | setup +10.5 ps (func) | clean `make signoff` | 233052e |
+| hold at SS and FF, both modes | +30.6 ps at SS, +7.3 ps at FF | clean `make signoff` | 233052e |
+| frozen placement, clock tree, pins and outline; no start cell moved; at most 150 cells added | frozen 7 of 7 (59 removed gates listed); 0 moved, 146 added, 611 nets rerouted | clean `make signoff` | 233052e |
+| clock-pin slew at most 60 ps at TT | 53.8 ps; clock skew 64.9 ps; port skew 26.0 ps | clean `make signoff` | 233052e |
+| static IR drop within 3% per rail | 0.99% (6.92 mV) at 29.9 mW, an estimate on the SRAMs' views | clean `make signoff` | 233052e |
+| DRC, LVS, slew, capacitance, fanout | 0 DRC markers, LVS passes, electrical 13 of 13 | clean `make signoff` | 233052e |
+| SLVT on at most 32% of instances | 0.58% (440 of 76,441) | own checks in the clean `make signoff` | 233052e |
+| scan chains flush, no control output unknown after reset | 8 of 8 chains, 8 of 8 reset checks on the final netlist | own checks in the clean `make signoff` | 233052e |
+| netlist against RTL | rtl passes; equiv open (`tool:`), 276 registers and 40 SRAM inputs undecided, none differs; `make eco-equiv` proves all 5,979 points | clean `make signoff` | 233052e |
 
-The ECO rounds are those of `runs/2026-12-23-release-1.1-eco-run.rst`; both
-ran from the working tree that commit f254bd1 holds (the second round with the
-read-net buffers of that commit, the first without them).
+The runs are those of `runs/2026-12-23-release-1.1-signoff-runs.rst`
+("clean `make signoff`") and `runs/2026-12-23-release-1.1-eco-run.rst` (the
+ECO run, whose rounds ran from the working tree that commit f254bd1 holds).
 
 To rebuild release 1.0 alone, run `make finish` and `make views` (or check out
 commit 492e1e8): the release's stages read only `rtl/`, `flow/` and
@@ -130,12 +131,13 @@ another run is named; timing is with extracted parasitics.
 | no control output unknown after reset | 10 of 10 on the RTL, 8 of 8 on the final netlist (`make reset-x`, `make reset-x-netlist`) | release 1.0 | 492e1e8 |
 | power | 29.9 mW on the bench's workload at TT, 24.6 mW of it the SRAMs (an estimate) | release 1.0 | 492e1e8 |
 
-Closed for release 1.0: every check of the sign-off. The runs that closed the
-last misses are in `runs/` (third and fourth release runs, then release 1.0);
-the runs table is `runs/runs.rst`. Open for release 1.1: equiv (fails on the
-patched registers' names, listed in `signoff/pending`), one `make signoff` of both
-releases from a clean checkout, and the `--release` run of
-`signoff/talsi_rcu_eco1.toml`.
+Closed for release 1.0: every check of the sign-off, again from a clean
+clone in this session's `make signoff`. The runs that closed the last misses
+are in `runs/` (third and fourth release runs, then release 1.0); the runs
+table is `runs/runs.rst`. Open for release 1.1: equiv, listed in
+`signoff/pending` with a `tool:` reason, with `make eco-equiv` standing in;
+release 1.1 is therefore not signed off, and `--release` on its configuration
+fails on equiv.
 
 ## Using it
 
@@ -145,11 +147,13 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement with the floorplan and scan check and the early sign-off run, side by side with the model checks, bench, mutants and coverage, each on pinned threads with its log in `build/ci/` |
+| `make ci` | the test command: the flow through placement with the floorplan and scan check and the early sign-off run, side by side with the model checks, `make -n signoff` in a scratch copy (`make recipes`), the bench and the ECO copy's bench, mutants and coverage, each on pinned threads with its log in `build/ci/` |
 | `make signoff` | rebuilds release 1.0 and release 1.1 to GDS with their views, runs the whole `signoff run` of `signoff/talsi_rcu.toml` and of `signoff/talsi_rcu_eco1.toml`, and the own checks on each final database (`RECORD=1` renews `runs/signoff.csv`) |
 | `make views` | GDS, LEF abstract, Liberty at SS and at FF (each from its own session), final netlist, SPEF and SDC in `build/views/` |
 | `make eco-src`, `make eco-synth` | the release 1.1 copy with the patches of `eco/eco1/` applied, and its synthesis with the release's settings |
 | `make eco-patch` | builds the ECO patch from the new netlist's cones, cut at routed nets proved equal (`build/eco1/patch.txt` lists it) |
+| `make eco-names` | `files.synth` of the ECO configuration: the new netlist with the flip-flops whose inferred type changed given their routed names (`build/eco1/synth.v`, `build/eco1/names.txt`) |
+| `make eco-equiv` | own equivalence of the ECO's final netlist with `files.synth`: every register input, output port and SRAM input, by BDD or ABC cec (`build/eco1/equiv/report.txt`); `EQUIV_FINAL` and `EQUIV_POINTS` run it on another netlist or a subset |
 | `make eco-route`, `make eco-timing` | the ECO session on the routed release database, then extraction and timing of both modes at SS, TT and FF |
 | `make eco-views`, `make eco-picture` | fill, final report, GDS and hand-off views of release 1.1 in `build/eco1/views/`; its routed picture with the ECO's cells marked |
 | `make eco-bench` | `signoff run` of the lock, design and bench checks on the release 1.1 copy |
