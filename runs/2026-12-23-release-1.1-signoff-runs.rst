@@ -210,6 +210,27 @@ The make target printed ``eco1 passed`` for an OPEN verdict, since a run
 with every failure pending exits 0; it now prints each configuration's
 verdict from its ``report.json``.
 
+The surviving mutant
+--------------------
+
+Mutants caught 29 of 30 in the clean run, as at release 1.0; the survivor is
+the same, number 31: ``rcu_control.sv:414``, the match ``if (product_done)``
+stuck at 1 in the logic of ``operands.high_scale_gate.enable``. With it,
+``save_high_scale`` is high in every cycle of the high-word product rather
+than in its last: the high-scale register is loaded each cycle, and the
+normaliser's source is the high-scale one meanwhile. Reading ``rcu_control``
+and ``rcu_operands`` gives no way for either to reach an output: the
+high-scale register is read only as the multiplicand of the high-scale
+product, which starts after the last load, whose value is the same as
+without the mutant; the normaliser feeds the multiplicand only for the first
+and low-scale products, and no register takes it or the shift during the
+high-word product; a conversion that stops early leaves a value that the
+next one loads again before it reads it. So the mutant changes only the
+clock gate's activity, which the bench cannot see at the ports and may not
+read inside the design, and no test was written for it. This rests on
+reading the RTL: the sign-off's proof of equivalence did not end for it, and
+no other proof was run.
+
 CI
 --
 

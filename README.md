@@ -24,7 +24,9 @@ the RTL and testbench changes are patches in `eco/eco1/` that `make` applies
 to a copy in `build/eco1/src`, and `signoff/talsi_rcu_eco1.toml` signs the
 result off with the same locked limits, a `[frozen]` table against the release
 database and the ECO's own goals (no start cell moved, at most 150 cells
-added). Record: `runs/2026-12-23-release-1.1-eco-run.rst`.
+added). Record: `runs/2026-12-23-release-1.1-eco-run.rst`. The release 1.1
+candidate is commit 233052e, which the clean `make signoff` below built and
+ran; it is not a signed-off release.
 
 **Release 1.1 is not signed off.** One check stays open, with a `tool:`
 reason in `signoff/pending`: the sign-off's `equiv` leaves 276 register next
