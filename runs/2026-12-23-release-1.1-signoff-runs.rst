@@ -242,9 +242,10 @@ Not run or open
 
 - equiv of the ECO configuration: open, ``tool:`` (above); release 1.1 is not
   signed off.
-- ``--release`` on the ECO configuration was run on the working build before
-  ``runs/signoff.csv`` had its rows, and failed record for that reason as well
-  as equiv; it was not run again after the rows were recorded.
+- ``--release`` on the ECO configuration, run again on the working build
+  with the clean run's rows in ``runs/signoff.csv`` (commit 9c8545c, eight
+  threads, 09:11 to 09:55): SIGNOFF FAIL, 29 passed, lock and record among
+  them; failed only equiv (4 of 6 items, 2,626 s, the same undecided points).
 - The proof stage of ``eco/check_equiv.py`` holds its units in memory as
   BDDs for up to 120 s each; a larger change may need more, and it then fails
   as undecided rather than passing.

@@ -54,9 +54,8 @@ checks 5 of 5, `eco-equiv` among them). That clone started at commit d7dd9a3,
 whose `make views` stopped on a Makefile mistake after the release flow;
 it pulled the fix, 233052e, and ran `make signoff` again, which kept the
 release stages (inputs unchanged) and ran the rest. `signoff run
-signoff/talsi_rcu_eco1.toml --release` on the same database, before the
-configuration had rows in `runs/signoff.csv`, passed 28 checks and failed
-equiv and record. Setup at SS is +10.5 ps (release 1.0: +10.7) and hold at
+signoff/talsi_rcu_eco1.toml --release` on the same database, with those rows
+recorded, passed 29 checks and failed equiv alone. Setup at SS is +10.5 ps (release 1.0: +10.7) and hold at
 FF +7.3 ps (+7.2).
 
 | target (Talsi-RCU block implementation specification) | release 1.1 measured | run | commit |
