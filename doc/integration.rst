@@ -23,7 +23,8 @@ and returns what it cleared, and ID revision 2 (0x0000_1402). It was made as
 an ECO on the routed release 1.0 block (run record "Release 1.1 ECO run") and
 is not signed off. Release 2.0 takes the 1.1 change into the RTL, with ID
 revision 3 (0x0000_1403), and is implemented again from synthesis with spare
-gates for later metal-only fixes (run record "Release 2.0 run").
+gates for later metal-only fixes (run records "Release 2.0 run" and "Release
+2.0 sign-off run"). Release 2.0 is signed off.
 
 Release 2.0 is a drop-in replacement for release 1.0 and 1.1. It keeps the
 outline, the pin list and pin placement, so its LEF abstract has the same pin
@@ -356,27 +357,44 @@ pins by the insertion delay below.
 
 .. list-table:: Clock arrival at the block's registers in ``func``
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - ``clk``
-     - ``svc_clk``
+     - ``clk``, release 2.0
+     - ``svc_clk``, release 2.0
+     - ``clk``, release 1.0
+     - ``svc_clk``, release 1.0
    * - Mean arrival after the pin at SS
+     - 284.3 ps
+     - 192.2 ps
      - 279.8 ps
      - 193.6 ps
    * - Mean arrival after the pin at TT
+     - 211.5 ps
+     - 145.4 ps
      - 207.4 ps
      - 146.5 ps
    * - Mean arrival after the pin at FF
+     - 170.1 ps
+     - 119.2 ps
      - 166.5 ps
      - 120.4 ps
    * - Largest distance of a port register from the mean at SS (limit 5%
        of the period: 58.8 ps on ``clk``, 250 ps on ``svc_clk``)
+     - 23.9 ps (294 port registers)
+     - 12.4 ps (183 port registers)
      - 25.7 ps (297 port registers)
      - 10.8 ps (183 port registers)
    * - Clock skew at SS
+     - 81.1 ps
+     -
      - 64.9 ps
      -
+
+The release 2.0 figures come from its sign-off run (run record "Release 2.0
+sign-off run"), the release 1.0 figures from the release 1.0 run. A top
+balanced to release 1.0 clocks release 2.0's ``clk`` registers 4.5 ps later
+at SS, well inside the port budgets' 58.8 ps.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -576,11 +594,14 @@ proves every register input, output port and SRAM input of the final netlist
 equal to the resynthesized netlist. The item is open in the sign-off's
 pending list. Its views passed their checks (0 failed).
 
-Release 2.0 is not signed off yet. Its first run (run record "Release 2.0
-run") passed every check but the clock-pin slew at TT, 69.0 ps against 60 ps
-on two registers of the ungated core clock tree; the fix is in the clock-tree
-stage and has not yet been run to sign-off. Its views passed their checks (0
-failed), and its pins equal release 1.0's.
+Release 2.0 is signed off. Its sign-off run (run record "Release 2.0
+sign-off run": a clean checkout of commit 58fa0b5 built from an empty
+``build/`` through GDS and the views, and the whole sign-off ran again at
+commit 4e204ed, which only empties the pending list) ended in SIGNOFF PASS,
+and the ``--release`` run of the same database passed too. The one miss of its first
+run, clock-pin slew at TT, was closed in the clock-tree stage (51.4 ps against
+60 ps). Its views passed their checks (0 failed), and its pins equal release
+1.0's.
 
 Not available from the release 1.0 run: TT views, a Liberty model of the shift
 mode, a dynamic IR-drop analysis, and any trial of the block in a top level

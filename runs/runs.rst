@@ -247,3 +247,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - 0
      - 10,557 (cells)
      - 2026-12-23-release-2.0-run
+   * - release 2.0 sign-off run, clean make signoff, then the sign-off again with the pending list empty, and --release
+     - 58fa0b5 (build), 4e204ed (sign-off)
+     - GDS, views and whole sign-off: SIGNOFF FAIL at 58fa0b5 on the pending row alone, SIGNOFF PASS (27 passed) at 4e204ed, --release PASS; own checks 7 of 7; clock-pin slew 51.4 ps at TT
+     - +20.0 (extracted)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 10,557 (cells)
+     - 2026-12-23-release-2.0-signoff-run
