@@ -249,3 +249,23 @@ Not run or open
 - The proof stage of ``eco/check_equiv.py`` holds its units in memory as
   BDDs for up to 120 s each; a larger change may need more, and it then fails
   as undecided rather than passing.
+
+Equivalence again with signoff 1.6d
+-----------------------------------
+
+The ``tool:`` item was tried once more with the machine's ``signoff`` at
+version 1.6d. A clone of commit 2cc7b97 on a copy of the release 1.0 run's
+build (every 1.0 stage reported ``inputs unchanged, results kept``) ran
+``make eco-finish NUM_CORES=8`` (42 minutes: the patch, its routing and the
+final stages), then ``signoff run signoff/talsi_rcu_eco1.toml --only equiv
+-j 8`` with its own output folder (2,464 s):
+
+.. code-block:: text
+
+   OPEN  equiv        4 of 6 items passed, 2464 s
+         error registers: 276 of 5079 registers' next states are undecided: control.outcome[0], ...
+         error macros: 40 of 695 macro inputs are undecided: power_table.g_bank[4].sram.macro/wd_in[120], ...
+
+The same points as before stay undecided, so release 1.1 stays not signed
+off and its pending row stands at its commit. Release 2.0, which carries the
+1.1 change in its RTL, is signed off (run record "Release 2.0 sign-off run").

@@ -18,7 +18,7 @@ The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed dat
 | release | commit | what it is | signed off | how to rebuild |
 |---|---|---|---|---|
 | 1.0 | 492e1e8 | first base | yes: SIGNOFF PASS, `--release` PASS (run record `runs/2026-12-22-release-1.0-run.rst`) | check out 492e1e8, `make signoff` |
-| 1.1 | 233052e (candidate), records to 2cc7b97 | 1.0 with the ERRORS clear (ID 0x0000_1402), as an ECO on the routed 1.0 database | no: equiv open with a `tool:` reason (run record `runs/2026-12-23-release-1.1-signoff-runs.rst`) | check out 2cc7b97, `make signoff` builds 1.0 and the ECO |
+| 1.1 | 233052e (candidate), records to 2cc7b97 | 1.0 with the ERRORS clear (ID 0x0000_1402), as an ECO on the routed 1.0 database | no: equiv open with a `tool:` reason, the same 276 registers and 40 SRAM inputs undecided when tried again with signoff 1.6d (run record `runs/2026-12-23-release-1.1-signoff-runs.rst`) | check out 2cc7b97, `make signoff` builds 1.0 and the ECO |
 | 2.0 | 4e204ed (flow of 1d4be73) | respin with the 1.1 change in the RTL (ID 0x0000_1403), unit-stable synthesis and spare cells; same pins, outline, SRAM places, grid and constraints as 1.0 | yes: SIGNOFF PASS, `--release` PASS (run record `runs/2026-12-23-release-2.0-signoff-run.rst`) | check out 4e204ed, `make signoff` |
 
 ## Release 2.0
