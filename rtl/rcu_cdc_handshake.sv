@@ -85,6 +85,9 @@ module rcu_cdc_handshake (
   // hold the payload for the whole access
   // The holding register loads with the request and stays stable until the service side sees
   // busy fall, so the core can capture it at any edge after its synchronised request.
+  // A load at the first edge of a service reset is harmless, because the request is cleared
+  // at that edge and the core reads the register only after a request that a later launch
+  // loads again.
   rcu_clock_gate holding_gate (
     .clk         (svc_clk),
     .enable      (launch),
@@ -142,6 +145,8 @@ module rcu_cdc_handshake (
   end
 
   // capture the payload when the request is taken
+  // A capture at the first edge of a core reset is harmless, because the reset clears
+  // access_start and the held request is taken again afterwards from the same holding register.
   rcu_clock_gate capture_gate (
     .clk         (clk),
     .enable      (accept),
@@ -157,6 +162,8 @@ module rcu_cdc_handshake (
   end
 
   // hold the response until the next access
+  // A load at the first edge of a core reset is harmless, because that access loses its
+  // acknowledge there and is performed again, which loads the response again before use.
   rcu_clock_gate response_gate (
     .clk         (clk),
     .enable      (access_done),

@@ -142,13 +142,15 @@ module rcu_regport
 
   // load the staging word
   // DATA0 to DATA3 have no reset, so an access held through svc_rst_n finds them unchanged.
-  assign load_word = cross_complete & is_word_read;
+  // Both loads are gated with the synchronised reset, because a completion decoded from the
+  // state before the reset is still seen at the first reset edge, where reg_ack is cleared.
+  assign load_word = svc_rst_sync_n & cross_complete & is_word_read;
 
   for (genvar index = 0; index < 4; index++) begin : g_data
     logic        data_clk;
     logic [31:0] word;
 
-    assign data_write[index] = local_complete & reg_we & is_data[index];
+    assign data_write[index] = svc_rst_sync_n & local_complete & reg_we & is_data[index];
 
     rcu_clock_gate data_gate (
       .clk         (svc_clk),

@@ -111,6 +111,8 @@ module rcu_table
   assign access_response = command_read_stage2 ? read_register : {96'd0, register_value};
 
   // select the word and the write data
+  // A command that writes at the first edge of a core reset is not acknowledged and is taken
+  // again after the reset, so the same word is written twice with the same data.
   assign sram_word = rd_en ? rd_word : command_word;
   assign sram_read = rd_en | command_read_issue;
   assign sram_write = issue & ~command_read_issue;
@@ -138,6 +140,8 @@ module rcu_table
 
   // register the read at once
   // The bank select is kept one-hot so that the output mux is a single AND-OR level.
+  // A load at the first edge of a core reset is harmless, because rd_valid and the CMD 3 stages
+  // are cleared there and every later use follows a read that loads the register again.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       read_select <= 5'd0;

@@ -43,7 +43,7 @@ reason = "request, acknowledge and busy levels of the four-phase handshake, each
 [[crossing]]
 scheme = "reset"
 from = ["core_reset_sync.reset_sync.data_out"]
-reason = "the core domain's synchronised reset, read by the service domain through a two-flop rcu_sync for STATUS and the crossing's guard"
+reason = "the core domain's synchronised reset, read by the service domain through a two-flop rcu_sync for STATUS bit 0 alone"
 
 # payload held stable while the handshake is in flight
 [[crossing]]
