@@ -167,8 +167,8 @@ been run.
        ``rsp_valid``, only in runs that never hold ``rsp_ready`` low, and
        rechecked cases are reported apart.
      - the latency goals in every whole bench run
-       (``bench_max_latency_cycles`` 38, ``bench_max_recheck_latency_cycles``
-       72)
+       (``bench_max_latency_cycles`` 39, ``bench_max_recheck_latency_cycles``
+       73)
      - passed (whole bench run)
    * - R13
      - A table word takes about 100 core cycles to load, so the 500 or so
@@ -211,8 +211,8 @@ been run.
        16 bits the schedule reaches about 43 cycles.
      - moderate
      - The schedule gives the adjust three cycles and holds the bounds of 40
-       and 80 at the chosen width. At ``SLICE_BITS`` = 20 it takes 38 of 40
-       cycles, and 72 of 80 with a recheck.
+       and 80 at the chosen width. At ``SLICE_BITS`` = 20 it takes 39 of 40
+       cycles, and 73 of 80 with a recheck.
      - ``model/datapath.py`` (schedule of each case), and the latency goals
        in every whole bench run
      - passed (latency goals)

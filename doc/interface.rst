@@ -169,7 +169,7 @@ is taken, unless ``rst_n`` intervenes.
 
 The block works on one conversion at a time. It holds at most one conversion
 in its datapath and one finished result in its result register, so at most
-two requests are accepted and not yet returned. It may take the next request
+two requests are accepted and not yet returned. It takes the next request
 while a result waits for ``rsp_ready``. Results return in the order of the
 requests, each with its own tag. The tag is not interpreted, and several
 requests may carry the same tag. You may hold ``rsp_ready`` low for any
@@ -256,6 +256,9 @@ conversion by as long as it waits. The testbench therefore reports latency
 only for runs that keep ``rsp_ready`` high, with rechecked cases reported
 apart.
 
+``req_ready`` rises at the edge that raises ``rsp_valid``, so with
+``rsp_ready`` high one request is taken every latency plus one cycle.
+
 Register port
 =============
 
@@ -276,9 +279,11 @@ An access is a four-phase handshake on ``svc_clk``:
 
 ID, STATUS, DATA0 to DATA3 and unmapped addresses answer at the edge after the
 one that samples ``reg_req``. CTRL, ERRORS and CMD cross to the core domain,
-one access at a time, and answer a few ``svc_clk`` cycles later. While the
-core domain is in reset they wait without ``reg_ack``, apart from the case of
-``rst_n`` that the reset table gives.
+one access at a time. With both domains out of reset, CTRL and ERRORS raise
+``reg_ack`` within 6 ``svc_clk`` cycles plus 6 ``clk`` cycles of the edge that
+samples ``reg_req``, and a CMD within 6 ``svc_clk`` cycles plus 10 ``clk``
+cycles. While the core domain is in reset they wait without ``reg_ack``, apart
+from the case of ``rst_n`` that the reset table gives.
 
 ``svc_clk`` must not run faster than ``clk``. The service side can leave a
 minimum-length ``svc_rst_n`` before the core's busy level has come back
@@ -286,6 +291,9 @@ through its synchroniser, and with ``svc_clk`` at 0.25 ns a CTRL read started
 at the release then took the acknowledge of a CMD 3 that the core had taken
 before the reset. The testbench also passes with ``svc_clk`` at 0.5 ns, which
 lies outside the supported range.
+
+``svc_clk`` may stop while no register access is in flight. Conversions and
+``rst_n`` do not need it.
 
 No register has a side effect on a read. A core-domain access that meets
 either reset can be performed twice, as the reset table gives. This is
@@ -373,9 +381,11 @@ and a read of a write-only register returns 0.
      - none
      - [1:0] command, [26:16] word index 0 to 1279
 
-STATUS bit 0 follows the core domain's reset through a two-flop synchroniser,
-so it lags the core by two or three ``svc_clk`` cycles. Bit 1 is set when a
-core-domain access starts and clears when its crossing has returned to idle.
+STATUS bit 0 is the core domain's reset state, sampled through a two-flop
+synchroniser two or three ``svc_clk`` cycles late, so a core reset shorter
+than one ``svc_clk`` cycle may not show. CTRL shows whether TABLE_VALID has
+been cleared. Bit 1 is set when a core-domain access starts and clears when
+its crossing has returned to idle.
 It also reads 1 after ``svc_rst_n`` while the core finishes a command that it
 had taken before the reset. A new core-domain access waits while bit 1 is
 high.
@@ -476,10 +486,10 @@ only ``rsp_valid`` qualifies them.
        An ERRORS write performed while the core is in reset changes nothing
        that the reset does not.
        Core-domain register accesses wait without ``reg_ack``, except one
-       that the core completed just before the reset (see below), and STATUS
-       bit 0 shows the core in reset. A request offered in the first cycle
-       after the reset ends is taken, then or later, and converts normally
-       (with a table error until TABLE_VALID is set again).
+       that the core completed just before the reset (see below). STATUS bit
+       0 shows a core reset that spans a ``svc_clk`` edge. A request offered
+       in the first cycle after the reset ends is taken, then or later, and
+       converts normally (with a table error until TABLE_VALID is set again).
    * - ``svc_rst_n`` low alone
      - The register port is idle with ``reg_ack`` low within four
        ``svc_clk`` edges of ``svc_rst_n`` falling, and the crossing's
@@ -498,8 +508,10 @@ only ``rsp_valid`` qualifies them.
        is lost with its acknowledge. Read ERRORS before a clear that may meet
        ``svc_rst_n`` if you need that value.
    * - ``reg_req`` lowered during ``svc_rst_n``
-     - The access is not performed. A command that the core had already taken
-       is completed in the SRAM, but a CMD 3 then leaves DATA0 to DATA3
+     - The access is not performed unless the core had already taken it. A
+       CTRL or ERRORS write that the core had taken is performed, and the
+       value that an ERRORS write cleared is lost. A command that the core had
+       taken is completed in the SRAM, but a CMD 3 then leaves DATA0 to DATA3
        unchanged.
    * - Core-domain access in flight when ``rst_n`` falls
      - An access still without ``reg_ack`` when the core domain leaves reset

@@ -432,10 +432,10 @@ least N with N x ``SLICE_BITS`` > b + 1, followed by two resolver cycles.
      - 5
      - 5
    * - Worst latency, and with a recheck (cycles)
-     - 43, 83
-     - 38, 72
-     - 36, 68
-     - 35, 65
+     - 44, 84
+     - 39, 73
+     - 37, 69
+     - 36, 66
 
 The cycle leaves 1.146 ns at SS after the 30 ps uncertainty, which is roughly
 25 to 30 gate levels. The pass holds the Booth selection and three compressor
@@ -445,10 +445,12 @@ pass met timing in the first placement, and most failing paths started at
 the table's read register (run record "First placement at width 24").
 
 ``SLICE_BITS`` was set from the first synthesis at four widths (run record
-"Slice width from the first synthesis"), whose latencies are in the table
-above. At 16 bits the schedule exceeds both bounds, and at 18 bits it meets
-the bound of 40 with no cycle to spare, so any stage added for timing would
-break it. Width 20 leaves two cycles and has fewer cells than 24.
+"Slice width from the first synthesis"). The latencies in the table above are
+the datapath model's for the RTL as it stands, in which the corrected high
+word is registered before the entry scale at every width. At 16 bits the
+schedule exceeds both bounds, and at 18 bits it takes 41 cycles, one over the
+bound of 40. Width 20 meets the bound with one cycle to spare and has fewer
+cells than 24.
 
 Read path
 ---------
@@ -511,39 +513,39 @@ recheck replaces it.
      -
      - 6 to 10
    * - Entry times 10^j (3 passes)
-     - 5 to 11
+     - 6 to 12
      - 10 to 16
    * - Significand times scale (6 passes)
-     - 11 to 20
+     - 12 to 21
      - 16 to 25
    * - Extraction, digit-count adjust (times 10 on the unrounded product)
        and window decision
-     - 20 to 23
+     - 21 to 24
      -
    * - Leading-bit location, extraction and window decision
      -
      - 25 to 28
    * - Integer part times the reciprocal of 10^17 (6 passes)
-     - 21 to 30
+     - 22 to 31
      -
    * - Extraction of the 34 BCD digits
-     - 30 to 36
+     - 31 to 37
      -
    * - Increment (with the carry from 10^34 to 10^33 and q + 1),
        trailing-zero strip, DPD encoding, pack
-     - 36 to 37
+     - 37 to 38
      -
    * - Result register loaded
-     - 37
+     - 38
      - 28
    * - Latency
-     - 38
+     - 39
      - 29
    * - Recheck, for a product in the first window
-     - 23 to 57
+     - 24 to 58
      - 28 to 62
    * - Latency with a recheck
-     - 72
+     - 73
      - 63
 
 The recheck multiplies the low and the high word each by 10^j, then the
@@ -554,7 +556,7 @@ latency of 3 cycles (reserved rounding code, special operand or TABLE_VALID
 at 0), 4 (decided by the estimator) or 7 (an uncorrectable word).
 
 These figures are from the datapath model, and the bench measured the same
-worst cases on the RTL: 38 and 72 cycles binary to decimal, 29 and 63
+worst cases on the RTL: 39 and 73 cycles binary to decimal, 29 and 63
 decimal to binary, against the bounds of 40 and 80. The case files mark the
 cases that recheck.
 
