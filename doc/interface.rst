@@ -507,7 +507,7 @@ only ``rsp_valid`` qualifies them.
        what was counted since the first, and the value that the first cleared
        is lost with its acknowledge. Read ERRORS before a clear that may meet
        ``svc_rst_n`` if you need that value.
-   * - ``reg_req`` lowered during ``svc_rst_n``
+   * - ``reg_req`` lowered during ``svc_rst_n`` without ``reg_ack``
      - The access is not performed unless the core had already taken it. A
        CTRL or ERRORS write that the core had taken is performed, and the
        value that an ERRORS write cleared is lost. A command that the core had

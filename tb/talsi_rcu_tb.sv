@@ -2401,6 +2401,280 @@ module talsi_rcu_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // service reset at the edges of a register access
+
+  localparam int EDGE_WORD = 1270;
+
+  // edge sweeps of the svc_reset run
+  int  edge_phases = 3;
+  int  write_fall_count = 11;
+  real write_falls [11] = '{-2.5, -2.0, -1.9, -1.5, -1.1, -1.0, -0.9, -0.5, -0.1, 0.0, 0.5};
+
+  // Raise an access at the third svc_clk edge from now, placed at clk phase target, and pull svc_rst_n low
+  // for six svc_clk cycles from fall_offset cycles after that edge. A whole offset drives svc_rst_n at an edge,
+  // a fractional one between edges. Without reg_ack the master lowers reg_req at the fourth edge of the reset.
+  // ack_edge counts the edges from the raise to the first that sees reg_ack, and is -1 for a dropped access.
+  // Note that Verilator samples a value driven with <= at an edge at that same edge, so reg_req is sampled at
+  // the raise and a whole offset acts like a fall just before its edge.
+  task automatic reset_edge_trial(input logic [15:0] address, input logic [31:0] data, input real target,
+                                  input real fall_offset, output int ack_edge);
+    realtime stretch;
+    real     base_period;
+    int      fall_edge;
+    real     fall_fraction;
+    int      low_edges;
+    int      release_edge;
+    bit      dropped;
+
+    // stretch one svc_clk half cycle so that reg_req rises at the chosen clk phase
+    base_period = svc_period;
+    @(posedge svc_clk);
+    stretch = target - ($realtime - last_clk_rise) - 4.0 * base_period;
+    while (stretch < 0.0) begin
+      stretch += clk_period;
+    end
+    while (stretch >= clk_period) begin
+      stretch -= clk_period;
+    end
+    #0.1;
+    svc_period = base_period + 2.0 * stretch;
+    @(negedge svc_clk);
+    #0.1;
+    svc_period = base_period;
+    @(posedge svc_clk);
+
+    fall_edge = int'($floor(fall_offset));
+    fall_fraction = fall_offset - real'(fall_edge);
+    if (fall_edge < -3) begin
+      fatal($sformatf("svc_rst_n offset %0.2f lies before the start of the trial", fall_offset));
+    end
+    ack_edge = -1;
+    low_edges = 0;
+    release_edge = 0;
+    dropped = 1'b0;
+
+    // Step edge by edge from three edges ahead of the raise to 12 edges after the release. A CMD answers
+    // within about six edges, so a dropped access that the port still completed would show by then.
+    for (int edge_index = -3; release_edge == 0 || edge_index < release_edge + 12; edge_index++) begin
+      if (edge_index > -3) begin
+        @(posedge svc_clk);
+      end
+      if (svc_rst_n === 1'b0) begin
+        low_edges++;
+      end
+
+      // follow reg_ack
+      if (edge_index > 0 && reg_ack === 1'b1) begin
+        if (dropped) begin
+          report_error($sformatf("reg_ack at 0x%04h %0d svc_clk cycles after reg_req, which fell without it in svc_rst_n",
+                                 address, edge_index));
+        end else if (ack_edge < 0) begin
+          ack_edge = edge_index;
+          reg_req <= 1'b0;
+        end
+      end
+      if (ack_edge < 0 && !dropped && low_edges == 4) begin
+        dropped = 1'b1;
+        reg_req <= 1'b0;
+      end
+
+      // raise the access
+      if (edge_index == 0) begin
+        if ($realtime - last_clk_rise < target - 0.002 || $realtime - last_clk_rise > target + 0.002) begin
+          fatal($sformatf("reg_req edge at clk phase %0.3f ns, expected %0.3f ns", $realtime - last_clk_rise, target));
+        end
+        reg_we <= 1'b1;
+        reg_addr <= address;
+        reg_wdata <= data;
+        reg_req <= 1'b1;
+      end
+
+      // pull svc_rst_n low at this edge or between it and the next, and release it six edges later
+      if (edge_index == fall_edge) begin
+        if (fall_fraction > 0.0) begin
+          fork
+            begin
+              #(fall_fraction * base_period);
+              svc_rst_n = 1'b0;
+            end
+          join_none
+        end else begin
+          svc_rst_n <= 1'b0;
+        end
+      end
+      if (low_edges == 6 && release_edge == 0) begin
+        svc_rst_n <= 1'b1;
+        release_edge = edge_index;
+      end
+    end
+  endtask
+
+  // read DATA0 to DATA3 as one staging word
+  task automatic read_staging(output logic [127:0] value);
+    logic [31:0] data;
+    for (int r = 0; r < staging_registers; r++) begin
+      reg_read(ADDR_DATA0 + 16'(4 * r), data);
+      value[32 * r +: 32] = data;
+    end
+  endtask
+
+  function automatic string ack_text(input int ack_edge);
+    if (ack_edge < 0) begin
+      return "no reg_ack";
+    end
+    return $sformatf("reg_ack %0d svc_clk cycles after reg_req", ack_edge);
+  endfunction
+
+  // Sweep svc_rst_n over a CMD 3 of word 1270 from the edge that raises reg_req to past reg_ack. An acknowledged
+  // command leaves the word read (R) in DATA0 to DATA3, and a dropped one leaves the staged value (S).
+  task automatic cmd3_edge_sweep(input logic [127:0] stored, input logic [127:0] staged, input real target);
+    logic [127:0] value;
+    logic [127:0] expected;
+    int           ack_edge;
+    int           last;
+    int           dropped;
+    int           performed;
+    string        line;
+    string        seen;
+    string        found;
+
+    // find reg_ack with the reset well after it
+    stage(staged);
+    reset_edge_trial(ADDR_CMD, command(EDGE_WORD, CMD_READ_RAW), target, 16.0, ack_edge);
+    if (ack_edge < 0) begin
+      fatal($sformatf("no reg_ack for CMD 3 of word %0d at clk phase %0.3f ns", EDGE_WORD, target));
+    end
+    expect_status(32'h0, "after the CMD 3 ahead of the sweep");
+    expect_staging(stored, $sformatf("CMD 3 of word %0d ahead of the sweep", EDGE_WORD));
+    last = ack_edge + 1;
+    phase($sformatf("CMD 3 of word %0d, reg_req at clk phase %0.3f ns: reg_ack %0d svc_clk cycles after reg_req, svc_rst_n 0 to %0d cycles after it (S for the staged value kept, R for the word read)",
+                    EDGE_WORD, target, ack_edge, last));
+
+    line = "";
+    dropped = 0;
+    performed = 0;
+    for (int k = 0; k <= last; k++) begin
+      stage(staged);
+      reset_edge_trial(ADDR_CMD, command(EDGE_WORD, CMD_READ_RAW), target, real'(k), ack_edge);
+      expect_status(32'h0, "after a CMD 3 that met svc_rst_n");
+      read_staging(value);
+      expected = (ack_edge < 0) ? staged : stored;
+      if (value === staged) begin
+        seen = "S";
+        found = "the staged value";
+      end else if (value === stored) begin
+        seen = "R";
+        found = "the word read";
+      end else begin
+        seen = "?";
+        found = "neither the staged value nor the word read";
+      end
+      line = {line, " ", seen};
+      if (ack_edge < 0) begin
+        dropped++;
+      end else begin
+        performed++;
+      end
+      phase($sformatf("CMD 3, clk phase %0.3f ns, svc_rst_n %0d cycles after reg_req: %s, DATA0 to DATA3 %s", target,
+                      k, ack_text(ack_edge), seen));
+      if (value !== expected) begin
+        report_error($sformatf("CMD 3 of word %0d with svc_rst_n %0d svc_clk cycles after reg_req at clk phase %0.3f ns: %s, DATA0 to DATA3 %032h (%s), expected %032h",
+                               EDGE_WORD, k, target, ack_text(ack_edge), value, found, expected));
+      end
+    end
+    $display("PHASE CMD 3 at clk phase %0.3f ns, svc_rst_n 0 to %0d cycles after reg_req:%s", target, last, line);
+    if (dropped == 0 || performed == 0) begin
+      report_error($sformatf("the CMD 3 sweep at clk phase %0.3f ns gave %0d dropped and %0d acknowledged commands, expected both",
+                             target, dropped, performed));
+    end
+  endtask
+
+  // Sweep the fall of svc_rst_n over the svc_clk cycles around the raise of a DATA write, one register in turn.
+  // An acknowledged write leaves its data (W) in that register, and a dropped one leaves the staged value (S).
+  task automatic data_write_edge_sweep(input logic [127:0] staged, input real target, input int first_register);
+    logic [127:0] value;
+    logic [127:0] written;
+    logic [127:0] expected;
+    logic [31:0]  data;
+    int           register;
+    int           ack_edge;
+    int           dropped;
+    int           performed;
+    string        line;
+    string        seen;
+    string        found;
+
+    phase($sformatf("DATA writes, reg_req at clk phase %0.3f ns, svc_rst_n from %0.2f to %0.2f svc_clk cycles after reg_req (S for the staged value kept, W for the write performed)",
+                    target, write_falls[0], write_falls[write_fall_count - 1]));
+    line = "";
+    dropped = 0;
+    performed = 0;
+    for (int i = 0; i < write_fall_count; i++) begin
+      register = (first_register + i) % 4;
+      data = ~staged[32 * register +: 32];
+      written = staged;
+      written[32 * register +: 32] = data;
+      stage(staged);
+      reset_edge_trial(ADDR_DATA0 + 16'(4 * register), data, target, write_falls[i], ack_edge);
+      expect_status(32'h0, "after a DATA write that met svc_rst_n");
+      read_staging(value);
+      expected = (ack_edge < 0) ? staged : written;
+      if (value === staged) begin
+        seen = "S";
+        found = "the staged value";
+      end else if (value === written) begin
+        seen = "W";
+        found = "the staged value with the write";
+      end else begin
+        seen = "?";
+        found = "neither the staged value nor the write";
+      end
+      line = {line, " ", seen};
+      if (ack_edge < 0) begin
+        dropped++;
+      end else begin
+        performed++;
+      end
+      phase($sformatf("DATA%0d write, clk phase %0.3f ns, svc_rst_n %0.2f cycles after reg_req: %s, DATA0 to DATA3 %s",
+                      register, target, write_falls[i], ack_text(ack_edge), seen));
+      if (value !== expected) begin
+        report_error($sformatf("DATA%0d write of 0x%08h with svc_rst_n %0.2f svc_clk cycles after reg_req at clk phase %0.3f ns: %s, DATA0 to DATA3 %032h (%s), expected %032h",
+                               register, data, write_falls[i], target, ack_text(ack_edge), value, found, expected));
+      end
+    end
+    $display("PHASE DATA writes at clk phase %0.3f ns:%s", target, line);
+    if (dropped == 0 || performed == 0) begin
+      report_error($sformatf("the DATA write sweep at clk phase %0.3f ns gave %0d dropped and %0d acknowledged writes, expected both",
+                             target, dropped, performed));
+    end
+  endtask
+
+  // CMD 3 and DATA writes that svc_rst_n meets next to the edges where the port samples and acknowledges.
+  task automatic test_svc_reset_edge();
+    logic [127:0] stored;
+    logic [127:0] staged;
+    real          target;
+
+    reset_both();
+    stored = {$urandom, $urandom, $urandom, $urandom};
+    staged = ~stored;
+    phase($sformatf("write word %0d with CMD 2", EDGE_WORD));
+    write_word(EDGE_WORD, stored, CMD_WRITE_RAW);
+    expect_word(EDGE_WORD, stored, "stored with CMD 2");
+
+    ack_watch = 1'b1;
+    for (int p = 0; p < edge_phases; p++) begin
+      target = (real'(p) + 0.5) * clk_period / real'(edge_phases);
+      cmd3_edge_sweep(stored, staged, target);
+      data_write_edge_sweep(staged, target, p);
+    end
+    ack_watch = 1'b0;
+
+    expect_status(32'h0, "after the svc_rst_n trials");
+    expect_word(EDGE_WORD, stored, "after the svc_rst_n trials");
+  endtask
+
+  // ---------------------------------------------------------------------
   // ERRORS clear
 
   localparam logic [31:0] ID_REVISION_3 = 32'h0000_1403;
@@ -2832,6 +3106,7 @@ module talsi_rcu_tb;
     if (test_name == "svc_reset") begin
       start_watchdog(1.0e5);
       test_svc_reset();
+      test_svc_reset_edge();
       finish_run();
     end
   end
