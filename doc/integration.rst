@@ -15,7 +15,7 @@ each other, and a reset for each.
 What you see at the ports and registers is specified in the Talsi-RCU
 interface document, and the function in the Talsi-RCU block plan.
 
-Three releases exist. Release 1.0 (commit 492e1e8) was built by the release
+Four releases exist. Release 1.0 (commit 492e1e8) was built by the release
 1.0 run (run record "Release 1.0 run") from a clean checkout through GDS, the
 views and the whole sign-off, which gave SIGNOFF PASS. Release 1.1 is release
 1.0 with one functional change, a write to ERRORS that clears the error counts
@@ -24,24 +24,35 @@ an ECO on the routed release 1.0 block (run record "Release 1.1 ECO run") and
 is not signed off. Release 2.0 takes the 1.1 change into the RTL, with ID
 revision 3 (0x0000_1403), and is implemented again from synthesis with spare
 gates for later metal-only fixes (run records "Release 2.0 run" and "Release
-2.0 sign-off run"). Release 2.0 is signed off.
+2.0 sign-off run"). Release 2.0 is signed off. Release 2.1 is release 2.0
+with DATA0 to DATA3 kept when a CMD 3 or a DATA write meets the first cycle
+of a service reset, and the same ID (0x0000_1403). It was implemented again
+from synthesis with the flow of release 2.0 (run record "Release 2.1
+sign-off run") and is signed off. Use release 2.1 for a new integration. In
+release 2.0 a CMD 3 or a DATA write that meets the first cycle of a service
+reset can change DATA0 to DATA3 without ``reg_ack``. Where a block may be a
+release 2.0, write DATA0 to DATA3 again after ``svc_rst_n`` before the next
+CMD 1 or 2.
 
-Release 2.0 is a drop-in replacement for release 1.0 and 1.1. It keeps the
-outline, the pin list and pin placement, so its LEF abstract has the same pin
-names, layers, shapes and places as release 1.0's; the SRAM places and
-orientations, the supply grid and its M9 pins, the clocks, modes, port
-budgets and the eight scan chains are also the same. Its netlist, Liberty
-models and SPEF are new, because the block was placed and routed again.
-The pins, clocks, port budgets, supply, routing layers and scan chains below
-are therefore the same in every release, and unless another run is named
-every figure here comes from the release 1.0 run.
+Releases 2.0 and 2.1 are drop-in replacements for release 1.0 and 1.1. They
+keep the outline, the pin list and pin placement, the SRAM places and
+orientations, the supply grid and its M9 pins, the clocks, modes and port
+budgets. Release 2.0's LEF abstract has the same pin names, layers, shapes
+and places as release 1.0's (``make compare-pins``). Release 2.1 is built
+from the same pin list and flow files as release 2.0, and its LEF was not
+compared with another release's, because neither LEF was on the build
+machine. The netlist, Liberty models, SPEF and the order of
+the scan chains are new in each, because the block was placed and routed
+again. The pins, clocks, port budgets, supply and routing layers below are
+therefore the same in every release, and unless another run is named every
+figure here comes from the release 1.0 run.
 
 Views
 =====
 
-``make views`` writes the hand-off views of the release 2.0 block into
+``make views`` writes the hand-off views of the release 2.1 block into
 ``build/views``, each checked against the routed netlist. Use them for a new
-integration. The views of release 1.0 and 1.1 are rebuilt from their own
+integration. The views of release 1.0, 1.1 and 2.0 are rebuilt from their own
 commits (see the README).
 Instantiate the block as ``talsi_rcu`` from the LEF abstract.
 The pin edges in this document are those of orientation R0.
@@ -344,7 +355,8 @@ next interval. A clear that meets ``svc_rst_n`` is performed again after the
 reset, and the value that the first clear returned is lost, as the interface
 document gives. Read ID to tell the releases apart: 0x0000_1401 is release
 1.0, which ignores a write to ERRORS and returns 0 for it, 0x0000_1402 is
-release 1.1 and 0x0000_1403 is release 2.0, which behave alike.
+release 1.1, and 0x0000_1403 is release 2.0 or 2.1, which clear alike. ID does
+not tell 2.0 from 2.1.
 
 Port timing
 ===========
@@ -360,40 +372,41 @@ pins by the insertion delay below.
    :widths: 40 15 15 15 15
 
    * - Figure
-     - ``clk``, release 2.0
-     - ``svc_clk``, release 2.0
+     - ``clk``, release 2.1
+     - ``svc_clk``, release 2.1
      - ``clk``, release 1.0
      - ``svc_clk``, release 1.0
    * - Mean arrival after the pin at SS
-     - 284.3 ps
-     - 192.2 ps
+     - 278.1 ps
+     - 194.4 ps
      - 279.8 ps
      - 193.6 ps
    * - Mean arrival after the pin at TT
-     - 211.5 ps
-     - 145.4 ps
+     - 206.8 ps
+     - 147.2 ps
      - 207.4 ps
      - 146.5 ps
    * - Mean arrival after the pin at FF
-     - 170.1 ps
-     - 119.2 ps
+     - 166.4 ps
+     - 120.8 ps
      - 166.5 ps
      - 120.4 ps
    * - Largest distance of a port register from the mean at SS (limit 5%
        of the period: 58.8 ps on ``clk``, 250 ps on ``svc_clk``)
-     - 23.9 ps (294 port registers)
-     - 12.4 ps (183 port registers)
+     - 23.2 ps (292 port registers)
+     - 12.1 ps (183 port registers)
      - 25.7 ps (297 port registers)
      - 10.8 ps (183 port registers)
    * - Clock skew at SS
-     - 81.1 ps
+     - 84.3 ps
      -
      - 64.9 ps
      -
 
-The release 2.0 figures come from its sign-off run (run record "Release 2.0
-sign-off run"), the release 1.0 figures from the release 1.0 run. A top
-balanced to release 1.0 clocks release 2.0's ``clk`` registers 4.5 ps later
+The release 2.1 figures come from its sign-off run (run record "Release 2.1
+sign-off run"), the release 1.0 figures from the release 1.0 run, and
+release 2.0's from its own sign-off run (284.3 ps at SS on ``clk``). A top
+balanced to release 1.0 clocks release 2.1's ``clk`` registers 1.7 ps earlier
 at SS, well inside the port budgets' 58.8 ps.
 
 .. list-table:: Port budgets
@@ -530,13 +543,15 @@ Scan
 ====
 
 Every flop of the block is a scan flop (``SDFHx1_ASAP7_75t_L``), stitched by
-location into eight chains of 634 or 635 flops, 5,078 in all. Chain 0 takes
-317 core-domain flops, then the lockup latch ``scan_lockup_0``
-(``DLLx1_ASAP7_75t_L`` on the clock of the chain's last core-domain flop),
-then the 318 service-domain flops. ``scan_en`` is also the test enable of all
-37 clock gates, so every register group is clocked in shift.
+location after global placement, so the order and the split of the chains
+differ between releases. In release 2.1, 5,068 flops form eight chains of 633
+or 634. Chain 0 takes 316 core-domain flops, then the lockup latch
+``scan_lockup_0`` (``DLLx1_ASAP7_75t_L`` on the clock of the chain's last
+core-domain flop), then the 318 service-domain flops. ``scan_en`` is also the
+test enable of all 37 clock gates, so every register group is clocked in
+shift.
 
-.. list-table:: Scan chains in the release 1.0 run
+.. list-table:: Scan chains in the release 2.1 sign-off run
    :header-rows: 1
    :widths: 12 32 20 36
 
@@ -546,16 +561,20 @@ then the 318 service-domain flops. ``scan_en`` is also the test enable of all
      - Clocks
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 635
-     - ``clk`` (317), lockup latch, ``svc_clk`` (318)
-   * - 1 to 5
-     - ``scan_in[i]`` to ``scan_out[i]``
-     - 635 each
-     - ``clk``
-   * - 6 and 7
+     - 634
+     - ``clk`` (316), lockup latch, ``svc_clk`` (318)
+   * - 1 to 3
      - ``scan_in[i]`` to ``scan_out[i]``
      - 634 each
      - ``clk``
+   * - 4 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 633 each
+     - ``clk``
+
+Release 2.0 has the same 5,068 flops in chains of 633 to 634 (run record
+"Release 2.0 sign-off run"). Release 1.0 has 5,078 flops in chains of 634 or
+635, with 317 core-domain and 318 service-domain flops in chain 0.
 
 To shift, hold ``scan_en`` at 1 and run ``clk`` and ``svc_clk`` at 100 MHz in
 phase, from one test clock. The shift constraints time both clocks together on
@@ -563,9 +582,10 @@ one waveform. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` as many shift
 cycles later as its chain has flops, with the same polarity. The lockup latch is open while ``clk``
 is low, so it adds half a cycle and no shift, and it holds chain 0's last
 core-domain bit while ``clk`` is high for a ``svc_clk`` edge that arrives
-late. The release 1.0 run's flush simulation (``make scan-flush``) changed the
-scan inputs at the falling edge, sampled the outputs 4 ns after the rising
-edge, and passed all eight chains, with both clocks in phase only. In
+late. The flush simulation of the release 2.1 sign-off run (``make
+scan-flush``) changed the scan inputs at the falling edge, sampled the outputs
+4 ns after the rising edge, and passed all eight chains, with both clocks in
+phase only. In
 ``func``, ``scan_en`` must be 0.
 
 The SRAMs are not in the chains, and their write enables come from registers
@@ -602,6 +622,14 @@ and the ``--release`` run of the same database passed too. The one miss of its f
 run, clock-pin slew at TT, was closed in the clock-tree stage (51.4 ps against
 60 ps). Its views passed their checks (0 failed), and its pins equal release
 1.0's.
+
+Release 2.1 is signed off. Its sign-off run (run record "Release 2.1
+sign-off run": a clean checkout of commit e42e671 built from an empty
+``build/`` through GDS and the views, with the sign-off run on the bench of
+commit 987db83, which changes only the bench and documents) ended in SIGNOFF
+PASS, and the ``--release`` run of the same database passed too. Its views
+passed their checks (0 failed). Its pins were not compared with another
+release's LEF.
 
 Not available from the release 1.0 run: TT views, a Liberty model of the shift
 mode, a dynamic IR-drop analysis, and any trial of the block in a top level

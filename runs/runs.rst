@@ -257,3 +257,13 @@ clock tree it uses placement parasitics and ideal clocks.
      - 0
      - 10,557 (cells)
      - 2026-12-23-release-2.0-signoff-run
+   * - release 2.1 sign-off run, clean make signoff and --release
+     - e42e671 (build), 987db83 (bench and sign-off)
+     - GDS, views and whole sign-off: SIGNOFF PASS (27 passed), --release PASS; own checks 7 of 7
+     - +24.2 (extracted)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,594 (cells)
+     - 2026-12-24-release-2.1-signoff-run

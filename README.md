@@ -9,9 +9,9 @@ SEC-DED check bits sits in five 256x128 SRAMs that the service processor loads
 through a register port. The block `talsi_rcu` is hardened flat in ASAP7 with
 OpenROAD-flow-scripts at 850 MHz.
 
-![Routed talsi_rcu release 2.0: SRAMs in the north corners, the multiplier region in the middle, spare groups in green](doc/talsi_rcu_routed.png)
+![Routed talsi_rcu release 2.1: SRAMs in the north corners, the multiplier region in the middle, spare groups in green](doc/talsi_rcu_routed.png)
 
-The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed database of the release 2.0 sign-off run: grey SRAMs, orange multiplier cells in their region, dark blue scan flops, yellow M9 supply straps, pins in green at the edges, and the 98 spare groups as green bars (66 on a 20 um grid, 32 in the clusters over the register port, the crossing, the table and the sequencer). `doc/talsi_rcu_placed.png` is the placed design.
+The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed database of the release 2.1 sign-off run: grey SRAMs, orange multiplier cells in their region, dark blue scan flops, yellow M9 supply straps, pins in green at the edges, and the 98 spare groups as green bars (66 on a 20 um grid, 32 in the clusters over the register port, the crossing, the table and the sequencer). `doc/talsi_rcu_placed.png` is the placed design.
 
 ## Releases
 
@@ -20,72 +20,68 @@ The picture is drawn by `make picture PICTURE_STAGE=6_final` from the routed dat
 | 1.0 | 492e1e8 | first base | yes: SIGNOFF PASS, `--release` PASS (run record `runs/2026-12-22-release-1.0-run.rst`) | check out 492e1e8, `make signoff` |
 | 1.1 | 233052e (candidate), records to 2cc7b97 | 1.0 with the ERRORS clear (ID 0x0000_1402), as an ECO on the routed 1.0 database | no: equiv open with a `tool:` reason, the same 276 registers and 40 SRAM inputs undecided when tried again with signoff 1.6d (run record `runs/2026-12-23-release-1.1-signoff-runs.rst`) | check out 2cc7b97, `make signoff` builds 1.0 and the ECO |
 | 2.0 | 4e204ed (flow of 1d4be73) | respin with the 1.1 change in the RTL (ID 0x0000_1403), unit-stable synthesis and spare cells; same pins, outline, SRAM places, grid and constraints as 1.0 | yes: SIGNOFF PASS, `--release` PASS (run record `runs/2026-12-23-release-2.0-signoff-run.rst`) | check out 4e204ed, `make signoff` |
+| 2.1 | 987db83 (RTL and flow of e42e671) | 2.0 with DATA0 to DATA3 kept when a CMD 3 or DATA write meets the first cycle of a service reset; same ID, flow and constraints as 2.0 | yes: SIGNOFF PASS, `--release` PASS (run record `runs/2026-12-24-release-2.1-signoff-run.rst`) | check out 987db83, `make signoff` |
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a drop-in respin of the block. The 1.1 change is merged into
-`rtl/` and `tb/`, and nothing else in the function changes. Synthesis maps
-every unit and every compressor tree, constant multiplier, adder and SEC-DED
-module as a module of its own, each in a Yosys process of its own from a
-canonical text of it, so that an edit to one unit's control re-maps only that
-unit (`make trial-edits`: edits to the multiplier's pass control and to the
-BCD converter's control each change 1 of 180 modules, and an edit inside an
-adder is caught). 98 spare groups (1,176 gates and 98 tie cells) are fixed
-before global placement for later metal-only fixes. Buffers that design
-repair leaves with more than 16 loads take a BUFx4f. The abstract's pins are
-those of release 1.0, shape for shape (`make compare-pins`). Records:
-`runs/2026-12-23-release-2.0-placement-trials.rst`,
-`runs/2026-12-23-release-2.0-run.rst` and
-`runs/2026-12-23-release-2.0-signoff-run.rst`.
+Release 2.1 is the current release and a drop-in replacement for 2.0. In
+the register port, the loads of DATA0 to DATA3 need the synchronised service
+reset to be high, so a CMD 3 or DATA write whose completion falls on the
+first edge of a service reset no longer changes DATA without `reg_ack`. The
+bench's `svc_reset` run sweeps `svc_rst_n` over the edges of such accesses
+and gives 15 errors on release 2.0's register port. Nothing else in the RTL,
+the flow or the constraints changed. The block was built again from an empty
+`build/` with the flow of release 2.0, which maps every unit and every
+compressor tree, constant multiplier, adder and SEC-DED module as a module of
+its own (`make trial-edits`) and fixes 98 spare groups (1,176 gates and 98
+tie cells) before global placement for later metal-only fixes.
 
-**Release 2.0 is signed off.** A clean checkout of commit 58fa0b5 was built
-from an empty `build/` to GDS and the views with `make signoff`; the one item
-that had failed in the first run, the clock-pin slew at TT (69.0 ps against
-60 ps, record `runs/2026-12-23-release-2.0-run.rst`), passed at 51.4 ps after
-commit 1d4be73 gave the far registers of an ungated leaf clock net local
-buffers. Commit 4e204ed emptied `signoff/pending` and nothing else; `make
-signoff` at it kept every stage (inputs unchanged) and gave SIGNOFF PASS with
-27 checks passed and the own checks 7 of 7, and `signoff run
-signoff/talsi_rcu.toml --release` passed on the same database.
+**Release 2.1 is signed off.** A clean clone of e42e671 was built with
+`make signoff` from an empty `build/` to GDS and the views; the clone was
+pulled to 987db83, which changes only the bench and documents, before the
+sign-off started. The run gave SIGNOFF PASS with 27 checks passed, the own
+checks 7 of 7 and the views' checks 0 failed, and `signoff run
+signoff/talsi_rcu.toml --release` passed on the same database (record
+`runs/2026-12-24-release-2.1-signoff-run.rst`).
 
 ## Targets and results
 
-Every figure below comes from the release 2.0 sign-off run (build from a
-clean checkout of 58fa0b5, sign-off at 4e204ed on the same database, record
-`runs/2026-12-23-release-2.0-signoff-run.rst`) unless another run is named;
-timing is with extracted parasitics.
+Every figure below comes from the release 2.1 sign-off run (build from a
+clean clone of e42e671, sign-off with the bench of 987db83 on that database,
+record `runs/2026-12-24-release-2.1-signoff-run.rst`) unless another run is
+named; timing is with extracted parasitics.
 
 | target (Talsi-RCU block implementation specification) | measured | run | commit |
 |---|---|---|---|
-| every result bit exact against the reference model | bench 16 of 16 items on the RTL (12 runs, `errors_clear` and `svc_reset` with ID 0x0000_1403 among them); gatesim 24 of 24 on the synthesized and final netlists | release 2.0 sign-off | 4e204ed |
-| latency at most 40 cycles, 80 with a recheck | 39 and 73 | release 2.0 sign-off | 4e204ed |
-| coverage, 90% of lines and branches | 99.4% of lines, 99.2% of branches | release 2.0 sign-off | 4e204ed |
-| mutants caught | 29 of 30 and 20 of 20 control mutants (survivor 31 changes only a clock gate's activity) | release 2.0 sign-off | 4e204ed |
-| about 48,000 cells (an estimate; locked limit 96,000) | 80,684 synthesized, 83,117 placed with 1,274 spares | release 2.0 sign-off | 58fa0b5 build |
-| outline at most 36,256 um2 (locked), 2:1 | die 269.28 x 134.64 um, as release 1.0; 51.1% utilisation | release 2.0 sign-off | 58fa0b5 build |
-| 850 MHz at SS, 0.63 V, 100 C | setup +20.0 ps at SS (func); paths through the SRAMs are estimates | release 2.0 sign-off | 4e204ed |
-| hold at SS and FF, both modes | +22.5 ps at SS, +11.7 ps at FF, in func and shift | release 2.0 sign-off | 4e204ed |
-| port budgets, uncertainty, derates, both modes | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3; port skew 23.9 ps (limit 58.8 ps) | release 2.0 sign-off | 4e204ed |
-| scan shift at 100 MHz through eight balanced chains | eight chains of 633 to 634 flops; all eight flush (`make scan-flush`) | release 2.0 sign-off | 4e204ed |
-| clock-pin slew at most 60 ps at TT | 51.4 ps, 0 of 5,069 pins over; clock skew 81.1 ps | release 2.0 sign-off | 4e204ed |
-| SLVT on at most 32% of instances | 0.61% (507 of 83,117) | `make slvt-share` in the release 2.0 sign-off run | 4e204ed |
-| static IR drop within 3% per rail, SRAMs at 2.5 mW | VDD 0.99% (6.92 mV) at 30.0 mW, an estimate on the SRAMs' views | release 2.0 sign-off | 4e204ed |
-| no global-routing overflow over the multiplier | none anywhere | `make multiplier-overflow` in the release 2.0 sign-off run | 4e204ed |
-| signals on M2 to M7, power on M8 and M9 | routing check passes, 0 router markers | release 2.0 sign-off | 4e204ed |
-| DRC and LVS | 0 DRC markers; LVS passes | release 2.0 sign-off | 4e204ed |
-| slew, capacitance and fanout | electrical 13 of 13 | release 2.0 sign-off | 4e204ed |
-| clock-domain crossings | crossings 7 of 7 | release 2.0 sign-off | 4e204ed |
-| netlist against RTL | equiv 6 of 6 and rtl 7 of 7 | release 2.0 sign-off | 4e204ed |
-| no control output unknown after reset | 10 of 10 on the RTL, 8 of 8 on the final netlist | release 2.0 sign-off | 4e204ed |
-| power | 30.0 mW on the bench's workload at TT, 24.6 mW of it the SRAMs (an estimate) | release 2.0 sign-off | 4e204ed |
-| same pins as release 1.0 | 387 pins, 410 shapes: same names, directions, layers, shapes and places (`make compare-pins` against 1.0's LEF from commit 492e1e8) | release 2.0 sign-off | 58fa0b5 build |
+| every result bit exact against the reference model | bench 16 of 16 items on the RTL (12 runs, `svc_reset` with the reset-edge sweeps and `errors_clear` with ID 0x0000_1403 among them); gatesim 24 of 24 on the synthesized and final netlists | release 2.1 sign-off | 987db83 |
+| latency at most 40 cycles, 80 with a recheck | 39 and 73 | release 2.1 sign-off | 987db83 |
+| coverage, 90% of lines and branches | 99.4% of lines, 99.2% of branches | release 2.1 sign-off | 987db83 |
+| mutants caught | 29 of 30 and 20 of 20 control mutants (survivor 31 changes only a clock gate's activity) | release 2.1 sign-off | 987db83 |
+| about 48,000 cells (an estimate; locked limit 96,000) | 80,801 synthesized, 83,509 in the final database with 1,274 spares | release 2.1 sign-off | e42e671 build |
+| outline at most 36,256 um2 (locked), 2:1 | die 269.28 x 134.64 um, as release 1.0; 51.2% utilisation | release 2.1 sign-off | e42e671 build |
+| 850 MHz at SS, 0.63 V, 100 C | setup +24.2 ps at SS (func); paths through the SRAMs are estimates | release 2.1 sign-off | 987db83 |
+| hold at SS and FF, both modes | +24.3 ps at SS, +8.7 ps at FF, in func and shift | release 2.1 sign-off | 987db83 |
+| port budgets, uncertainty, derates, both modes | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3; port skew 23.2 ps (limit 58.8 ps) | release 2.1 sign-off | 987db83 |
+| scan shift at 100 MHz through eight balanced chains | eight chains of 633 to 634 flops; all eight flush (`make scan-flush`) | release 2.1 sign-off | 987db83 |
+| clock-pin slew at most 60 ps at TT | 49.6 ps, 0 of 5,069 pins over; clock skew 84.3 ps | release 2.1 sign-off | 987db83 |
+| SLVT on at most 32% of instances | 0.58% (481 of 83,509) | `make slvt-share` in the release 2.1 sign-off run | 987db83 |
+| static IR drop within 3% per rail, SRAMs at 2.5 mW | VDD 0.99% (6.92 mV) at 29.9 mW, an estimate on the SRAMs' views | release 2.1 sign-off | 987db83 |
+| no global-routing overflow over the multiplier | none anywhere | `make multiplier-overflow` in the release 2.1 sign-off run | 987db83 |
+| signals on M2 to M7, power on M8 and M9 | routing check passes, 0 router markers | release 2.1 sign-off | 987db83 |
+| DRC and LVS | 0 DRC markers; LVS passes | release 2.1 sign-off | 987db83 |
+| slew, capacitance and fanout | electrical 13 of 13 | release 2.1 sign-off | 987db83 |
+| clock-domain crossings | crossings 7 of 7 | release 2.1 sign-off | 987db83 |
+| netlist against RTL | equiv 6 of 6 and rtl 7 of 7 (389 of 16,145 compare points on random cycles, as the tool notes) | release 2.1 sign-off | 987db83 |
+| no control output unknown after reset | 10 of 10 on the RTL, 8 of 8 on the final netlist | release 2.1 sign-off | 987db83 |
+| power | 29.9 mW on the bench's workload at TT, 24.6 mW of it the SRAMs (an estimate) | release 2.1 sign-off | 987db83 |
+| same pins as release 1.0 | release 2.0: 387 pins, 410 shapes, same names, directions, layers, shapes and places (`make compare-pins` against 1.0's LEF); release 2.1: not compared, no earlier LEF was on the machine, pin list and flow files unchanged from 2.0 | release 2.0 sign-off | 58fa0b5 build |
 
-Closed: every check of the sign-off, `--release`, the own checks (7 of 7),
-the views' checks, the trial edits and the pin comparison; `signoff/pending`
-is empty. Open: the metal-only ECO stage that uses the spares, which is the
-next release's job (design review row S3). Release 1.1 stays not signed off
-(equiv, with a `tool:` reason at its commit). The runs table is
-`runs/runs.rst`; `runs/signoff.csv` holds release 2.0's figures under
+Closed: every check of the sign-off, `--release`, the own checks (7 of 7)
+and the views' checks for release 2.1; `signoff/pending` is empty. Open: the
+metal-only ECO stage that uses the spares (design review row S3), the pin
+comparison of release 2.1 with an earlier LEF, and release 1.1, which stays
+not signed off (equiv, with a `tool:` reason at its commit). The runs table is
+`runs/runs.rst`; `runs/signoff.csv` holds release 2.1's figures under
 `talsi_rcu` and release 1.1's under `talsi_rcu_eco1`.
 
 ## Using it
@@ -118,9 +114,9 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11.
 `build/` holds every result and can be a link to a cache folder. A flow stage
 runs again only when the content of its inputs changes, so a fresh checkout
 keeps the results in an existing `build/`. On eight threads the whole
-`make signoff` took 91 minutes from an empty `build/` in the first release 2.0
-run and 119 minutes in the sign-off run (detailed routing 44 and 55 minutes,
-29 GB of memory).
+`make signoff` took 91 and 119 minutes from an empty `build/` in the two
+release 2.0 runs and 115 minutes in the release 2.1 sign-off run (detailed
+routing 44, 55 and 57 minutes, 28 to 29 GB of memory).
 
 ## Documents
 
